@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work, by
+reviewers who had no part in it. A second reading of the plan added cases S1 to S5. Each
+row gives the failing case, its severity, the fix that the specification now holds, and
+the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The divider counter was inside the ``rst_n`` group, so a core reset could restart
+       it one core cycle off and move every ``clk_s`` edge by 941 ps against the
+       neighbours, leaving 35 ps on the input path.
+     - serious
+     - The counter has no reset and only ``div_sync`` loads it. One ``div_sync`` is
+       required after power-up (integration notes).
+     - ``reset_core``: ``rst_n`` alone in mid-traffic at both divider phases, S-edge
+       phase checked against ``div_sync``
+   * - R2
+     - A point of +32,767 rounded to +8,192 in 14 bits and wrapped to −8,192, flipping the
+       gain at its fading peak.
+     - serious
+     - Saturate after rounding (specification, Gain engine).
+     - ``saturation``: points at +32,767 and −32,768 at fractions 0 and 255 against the
+       model
+   * - R3
+     - A ring frame left the node before its core-side transfer ended, so completion and
+       read data could not be in the frame, and a write during a core reset was lost
+       unmarked.
+     - serious
+     - Writes and reads are posted. The status word says accepted or refused, completion
+       (done or aborted) and read data are returned by later frames, and the interface
+       gives the spacing that guarantees acceptance.
+     - ``ring``: back-to-back frames, 16-period spacing, read then fetch;
+       ``reset_core``: frame during a core reset, aborted transfer
+   * - R4
+     - A clock gate with its enable tied high passes no rising edge in OpenSTA, so the
+       divider, ``div_sync`` capture and control registers were untimed.
+     - serious
+     - No gate has a constant enable. Control registers hang on the root, and the flow's
+       constraints leave ``scan_mode`` and ``scan_en`` free.
+     - CI flow check for unconstrained endpoints; ``signoff run --early`` in both modes
+   * - R5
+     - The gain round ran freely from reset, so a frame mark restarted the bins 0 to 23
+       samples late, differently in each instance.
+     - serious
+     - A mark restarts the round at the next ``clk_q`` edge, and gain loads are shifted
+       by one sample where needed, so bin ``b`` restarts at a fixed output offset
+       (specification, Gain engine).
+     - ``frame_sync``: marks at every phase of the round, run twice around a core reset,
+       against the model
+   * - R6
+     - The fixed clock cells used most of the insertion budget, and the trunk ended on an
+       SRAM.
+     - serious
+     - SLVT bypass mux, gates and trunk, no enable gates on far or crossing registers,
+       trunk ending at the mouth of channel B, and a budget per branch.
+     - own insertion-delay script at SS on the routed layout
+   * - R7
+     - One gate per branch did not keep the gated branches tracking, giving about 140 ps
+       between port registers and packer.
+     - serious
+     - One target insertion for every sink, short branches padded after their gates.
+     - own skew script at SS and FF, within each domain and at crossing flops
+   * - R8
+     - The placed-cell uplift did not add up to 48,000.
+     - minor
+     - The uplift is built from its parts, and cells are counted by kind at synthesis
+       and placement before ``NUM_BINS`` is set.
+     - cell counts in the run records
+   * - R9
+     - The clock trunk ended inside H3.
+     - minor
+     - The trunk ends at the mouth of channel B.
+     - floorplan check in CI
+   * - R10
+     - Both bins of a MAC captured at one edge would put one bin alone into the adder
+       tree.
+     - minor
+     - The odd bin is captured one core cycle after the even bin, one sample behind.
+     - ``workload``: all bins at distinct gains and delays against the model
+   * - S1
+     - In shift, holding ``scan_en`` at 1 on every gate's SE pin stops ``scan_clk`` at the
+       gates in OpenSTA, so most scan flops go untimed in shift and hold there is never
+       checked.
+     - serious
+     - The shift constraints hold only ``scan_mode`` and the scan flops' SE pins; the nets
+       that drive gate SE pins carry no case value.
+     - sign-off timing in ``shift``, which fails on an unclocked register
+   * - S2
+     - ``clk_q`` rises on every second sample, so a fixed number of core cycles from the
+       mark cannot suit marks in both ``clk_q`` phases, and the fading sequence moved by
+       one sample between frames.
+     - serious
+     - The engine records the phase of the mark and loads gains one S edge later for the
+       shorter wait, so the offset is the same for every mark.
+     - ``frame_sync``: odd and even mark spacings against the model
+   * - S3
+     - If only the phase accumulators ran in idle, the first outputs after idle used
+       gains frozen before it.
+     - serious
+     - The whole gain engine and the gain registers run in idle, inside the idle power
+       budget.
+     - ``idle_exit`` against the model, which keeps fading in real time; idle power run
+   * - S4
+     - A ring reset cleared the transfer register while the core side could still act on
+       the synchronized request, so the core could write a corrupt transfer.
+     - serious
+     - The transfer register is out of the ring reset, and the node takes no new frame
+       until the core side has dropped its acknowledge.
+     - ``reset_ring``: ring reset in each ring cycle of a handshake, the register holds
+       old or new value only
+   * - S5
+     - Marks closer than a round never reached the late slots, so the ring slots were
+       starved and the node refused every transfer while such marks continued.
+     - serious
+     - Ring slots come first in the round. Bins whose slot is not reached keep their
+       last gain.
+     - ``frame_sync``: marks every 16 samples with a coefficient access in flight

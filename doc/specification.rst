@@ -1,0 +1,541 @@
+kamet-ddc specification
+=======================
+
+kamet-ddc convolves one complex sample stream with a delay-Doppler channel. Samples at
+531.25 MS/s are written into a 1,024-sample history, and each of ``NUM_BINS`` delay bins
+(10 by default) takes the sample at its own delay and multiplies it by a complex gain that
+changes slowly with time. The products are summed, scaled, rounded and saturated, and leave
+as one 16-bit I and Q output per sample period. The block is hardened flat in ASAP7 at
+1.0625 GHz. The ports and registers are given in the interface document (Ports, Registers
+and Register ring); this document fixes the behaviour to the cycle.
+
+Arithmetic
+----------
+
+Every figure below is a signed two's-complement integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - value
+   * - input sample ``x``, I and Q
+     - 12
+     - ``s_axis_tdata[11:0]`` and ``[23:12]``
+   * - coefficient point, I and Q
+     - 16
+     - one 32-bit lane of a coefficient word, I in ``[15:0]``
+   * - gain ``g``, I and Q
+     - 14
+     - −8,192 to +8,191
+   * - product of one bin, I and Q
+     - 27
+     - ``xI*gI − xQ*gQ`` and ``xI*gQ + xQ*gI``
+   * - sum of two bins in one MAC
+     - 28
+     -
+   * - sum of all bins
+     - 31
+     -
+   * - output ``y``, I and Q
+     - 16
+     - ``m_axis_tdata[15:0]`` and ``[31:16]``
+
+The output for sample period ``n`` is
+
+.. code-block:: text
+
+   S[n] = sum over bins b of  g_b[n] * x_b[n]           (complex, exact)
+   y[n] = sat16( (S[n] + R) >>> scale )                 R = 2^(scale-1), or 0 for scale 0
+
+where ``x_b[n]`` is ``x[n - d_b]`` for an enabled bin whose sample was written after reset,
+and zero otherwise. ``>>>`` is an arithmetic shift (round half up) and ``sat16`` clips to
+−32,768 and +32,767. ``scale`` is ``CONTROL.scale``, 0 to 15. With all ten bins at full
+scale ``|S|`` stays below 2^29, so the 31-bit sum never wraps.
+
+Sample timing
+-------------
+
+Time is counted in S edges, the rising edges of ``clk_s``. Sample ``x[n]`` is the one that
+the port registers capture at S edge ``n``, and the output register presents ``y[n]`` after
+S edge ``n + 14``. The latency of a bin at delay 0 is therefore 14 sample periods, against
+the 18 that the statement of work allows.
+
+.. list-table:: Pipeline of one sample, in S edges after its capture
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - clock
+   * - n
+     - port registers capture ``x[n]``
+     - ``clk_s``
+   * - n + 1
+     - packer stores ``x[n]`` in lane ``n mod 4`` of the staging word
+     - ``clk_s``
+   * - n + 1 to n + 4
+     - staging word completes (lane 3 arrives at ``4w + 4`` for word ``w``)
+     - ``clk_s``
+   * - 4w + 5
+     - every history bank writes word ``w`` (samples ``4w`` to ``4w + 3``)
+     - ``clk_s``
+   * - n + 6 to n + 7
+     - bin reads word, window captures it
+     - ``clk_s``
+   * - n + 8 (even bin), n + 9 (odd bin)
+     - bin register holds ``x_b[n]``
+     - ``clk_s``
+   * - n + 9 (even), core edge after it (odd)
+     - MAC operand registers capture sample and gain
+     - ``clk_core``
+   * - operand + 1, + 2
+     - two multiplier stages
+     - ``clk_core``
+   * - operand + 3
+     - complex sum (27 bits)
+     - ``clk_core``
+   * - operand + 4 (even), + 5 (odd)
+     - accumulator loads the even bin, adds the odd bin
+     - ``clk_core``
+   * - n + 12
+     - adder tree captures the five MAC sums
+     - ``clk_s``
+   * - n + 13
+     - five-input sum (31 bits)
+     - ``clk_s``
+   * - n + 14
+     - scale, round, saturate, output register
+     - ``clk_s``
+
+The rows from ``n + 6`` onwards hold for the sample that bin ``b`` needs, ``x[n − d_b]``,
+captured at edge ``n − d_b``. The bin register is simply scheduled for output ``n``.
+
+History
+-------
+
+The packer keeps a two-bit lane counter and an eight-bit word counter, both cleared by
+reset. Sample 0 is the one captured at the first S edge after reset, so a sample's lane
+is its index modulo 4. A word holds four samples in bits ``[95:0]``, lane ``l`` at
+``[24l+23:24l]``, and bits ``[127:96]`` are written as zero. Every one of the
+``NUM_BINS/2`` banks receives the same words, at the same address (word index modulo 256).
+
+Each bank is one 256 x 128 single-port SRAM, clocked by ``clk_s``. It serves bins ``2k``
+and ``2k+1`` in a fixed schedule of four S edges:
+
+.. list-table:: Slot schedule of one word period
+   :header-rows: 1
+
+   * - SRAM edge
+     - access
+   * - 4w + 5
+     - write word ``w``
+   * - 4w + 6
+     - read for bin ``2k``
+   * - 4w + 7
+     - read for bin ``2k+1``
+   * - 4w + 8
+     - none (chip enable low)
+
+A bin reads word ``B = W − floor(d/4)`` (modulo 256), where ``W`` is the word written in
+the same word period. Read data is captured one S edge after the read into a window of
+two words, the new word ``B`` and the previous one, eight samples in all. Over the next
+four S edges the bin register takes window position ``4 + j − (d mod 4)``, where ``j``
+counts 0 to 3 and positions 0 to 3 are the older word. A delay that is not a multiple of
+four straddles two words, and the window covers that.
+
+The largest delay is 1,023, which is also the full range of the ten-bit ``BIN_DELAY``
+field. The oldest word that any bin reads is written 256 word periods before it is
+overwritten, so the whole range is valid. Higher register bits are not stored, so a
+written delay of 1,024 or more acts as its value modulo 1,024.
+
+**Fill mask.** After reset the SRAM holds whatever it held before. A saturating counter of
+samples since reset marks every sample older than sample 0 as unwritten, and a bin whose
+sample is unwritten contributes zero. Stale SRAM contents therefore never reach the
+output.
+
+**Bin enable.** A disabled bin contributes zero. Its reads still take place.
+
+**Delay change.** The delay is read at the read slot (address) and at each selection
+(position). For the eight output samples after a change of ``BIN_DELAY`` or
+``BIN_CONTROL.enable`` reaches the bin, its contribution is not specified; from then on it
+follows the new value. To change a delay without that transient, disable the bin, change
+the delay, and enable it again after eight samples.
+
+Gain engine
+-----------
+
+The gain engine runs on ``clk_q`` and computes each bin's gain from the fading sequence
+that the host has loaded into two coefficient banks (256 x 128 SRAMs). A point is a
+16-bit I and Q pair. Point ``p`` of the memory lies in the even bank if ``p`` is even and
+in the odd bank otherwise, at index ``j = p >> 1``, word ``j >> 2``, lane ``j mod 4``
+(lane ``l`` in bits ``[32l+31:32l]``).
+
+**Round.** The engine works in rounds of ``R = NUM_BINS + 2`` slots, one ``clk_q`` cycle
+each (24 sample periods at ten bins). Slot 0 performs a pending coefficient write from the
+register ring, slot 1 a pending coefficient read, and slot ``b + 2`` serves bin ``b``. The
+ring slots come first, so a round that a frame mark cuts short still serves them.
+
+**Bin slot.** In its slot a bin's 32-bit phase accumulator takes
+
+.. code-block:: text
+
+   phase = restart_b ? BIN_START : phase + BIN_INCREMENT        (modulo 2^32)
+
+and the new phase selects two neighbouring points of the bin's region:
+
+.. code-block:: text
+
+   mask  = 2^min(len, 11) - 1                 len = BIN_REGION.length
+   p     = phase[31:21] & mask                point within the region
+   q     = (p + 1) & mask                     its neighbour, wrapping in the region
+   even  = ((p is even) ? p : q) >> 1         index in the even bank
+   odd   = ((p is even) ? q : p) >> 1         index in the odd bank
+   word  = (BIN_REGION.base + (index >> 2)) mod 256, lane = index mod 4, for each bank
+   p0    = point p, p1 = point q              (from the even or odd bank as p and q fall)
+   f     = phase[20:13]                       eight-bit fraction
+   a     = p0 * 256 + (p1 - p0) * f           25 bits
+   g     = sat14( (a + 512) >>> 10 )          for I and Q alike
+
+A region therefore holds ``2^len`` points (2 to 2,048) in ``2^len / 8`` words of each bank,
+from word ``base``. A full-scale point of +32,767 gives 8,192 after rounding, which
+``sat14`` clips to +8,191, so the gain never wraps at its peak.
+
+**Pipeline.** Slot ``i`` starts at ``clk_q`` edge ``Q0 + i``. The phase and both bank
+addresses are registered at ``Q0 + i + 1``, the banks are read at ``Q0 + i + 2``, the two
+points are captured at ``Q0 + i + 3`` and the rounded gain at ``Q0 + i + 4``. From there
+the gain is loaded into the bin's gain register on ``clk_s`` at the first or second S edge,
+as the frame sync below requires. The gain registers run in idle and are the source of the
+gain bus, 28 bits a bin (I in the low 14).
+
+**Frame sync.** A sample captured with ``s_axis_tvalid`` and ``s_axis_tuser`` high is a
+frame mark. Let it be captured at S edge ``m``. The round restarts at the next ``clk_q``
+edge ``Q0``, which is ``m + 1`` or ``m + 2`` because ``clk_q`` rises on every second S
+edge. Every bin is marked for restart, and loads ``BIN_START`` in its next slot. The
+engine records which of the two cases occurred and loads gains one S edge later in the
+first case, so that bin ``b`` receives its restarted gain at S edge ``m + 2b + 15`` in
+both. That choice holds until the next mark. If marks fall on two consecutive samples,
+the later one restarts the round.
+
+A gain update for a bin applies to output ``n`` once it is loaded by S edge ``n + 8``
+(even bin) or ``n + 9`` (odd bin), since the MAC captures the even bin's operands at S
+edge ``n + 9`` and the odd bin's one core cycle later. In output terms, bin ``b`` uses its
+restarted gain from output ``m + 2b + 7`` if ``b`` is even and ``m + 2b + 6`` if it is
+odd, and steps to its next phase every ``2R`` outputs after that. With ten bins the last
+bin restarts at output ``m + 24``. ``m_axis_tuser`` marks output ``m`` itself. These
+offsets are the same after every reset and in every instance that shares the divider
+phase.
+
+**Marks closer than a round.** Each mark restarts the round from slot 0. With marks every
+``M`` samples and ``M < 2R``, only the slots that fit are reached, so the ring slots are
+always served and bins with a late slot keep the gain that they last received. Marks at
+least ``2R + 8`` samples apart (32 at ten bins) update every bin in every frame.
+
+**Coefficient access.** A coefficient write lands in slot 0 and a read in slot 1, so a bin
+slot later in the same round sees the new word. A ring access never meets a bin read on
+the same cycle.
+
+After reset every bin is marked for restart and the gain registers are zero, so each bin
+has its start-phase gain one round after reset.
+
+MAC units and adder tree
+------------------------
+
+MAC unit ``k`` serves bins ``2k`` and ``2k+1`` on ``clk_core``. Its operand registers
+capture the even bin's sample and gain at each S edge and the odd bin's one core cycle
+later. Four 12 x 14 multipliers take two core cycles, the complex sum a third, and the
+accumulator then loads the even bin's product and adds the odd bin's in the next core
+cycle. The 28-bit sum is complete one core cycle before the next S edge, where the adder
+tree captures it. The accumulate loop (28-bit add with its load select) closes in one core
+cycle.
+
+The adder tree captures the five sums on ``clk_s``, adds them in the next S cycle, and
+then shifts by ``scale``, rounds, saturates and registers the output.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - branches
+   * - ``clk_core``
+     - pin, through the scan bypass mux
+     - 941.18 ps
+     - root (control), core datapath (gated by idle)
+   * - ``clk_s``
+     - root gated every second core cycle
+     - 1,882.35 ps
+     - sample ports (always on), sample datapath (gated by idle)
+   * - ``clk_q``
+     - root gated every fourth core cycle
+     - 3,764.71 ps
+     - gain engine and coefficient banks
+   * - ``ring_clk``
+     - pin, through its own scan bypass mux
+     - 20 ns
+     - register ring node
+   * - ``scan_clk``
+     - pin
+     - 10 ns
+     - every flop in shift
+
+The divided clocks are pulse-gated copies of the root, made by integrated clock gates
+(ASAP7 ``ICG``), so every rising edge of ``clk_s`` and ``clk_q`` is a rising edge of
+``clk_core``. Each gate's test enable is ``scan_en``.
+
+**Divider.** A two-bit counter on the root has no reset. Its value after a core edge is 0
+on a Q edge (which is also an S edge), 2 on the other S edges and odd otherwise. The
+sample gates open when the counter is odd, and the quarter gate when it is 3.
+``div_sync`` is captured on the root, and a captured pulse loads the counter with 1
+instead of counting:
+
+.. code-block:: text
+
+   div_sync high before core edge k  ->  S edges at k + 2 + 2i, Q edges at k + 4 + 4i
+
+Loading 1 never brings an edge forward. An in-phase pulse changes nothing. An
+out-of-phase pulse stretches one ``clk_s`` period to three core cycles and one ``clk_q``
+period to five, six or seven. The MAC phase comes from the same counter, so the output
+samples whose pipeline spans a stretched period are not specified (at most eight), and
+the stream is exact again after them. ``div_sync`` held high stops both divided clocks.
+``rst_n`` never touches the counter, so a core reset keeps the sample phase of the
+neighbouring blocks (one ``div_sync`` is needed after power-up, see the integration notes).
+
+**Insertion budget.** Every sink is built to one target insertion delay. The budget at SS
+splits as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - fixed cells
+     - tree
+     - total, limit
+   * - root control registers
+     - port buffer, bypass mux
+     - about 200 ps
+     - 350 ps
+   * - core datapath
+     - port buffer, bypass mux, root gate
+     - about 200 ps
+     - 350 ps
+   * - sample ports, sample datapath, quarter
+     - port buffer, bypass mux, root gate
+     - about 200 ps
+     - 420 ps
+
+The core target is the tighter one, so the divided branches are built to the core target
+and carry 70 ps of margin. The SRAM clock pins may be clocked up to 60 ps early to cut
+the hold buffers on their inputs, within the 80 ps skew limit.
+
+Idle
+----
+
+The port registers count consecutive samples captured with ``s_axis_tvalid`` low (or
+with ``CONTROL.enable`` low). After 1,040 of them the history and the pipeline hold only
+zeros. The block then enters idle at the next core edge: the core datapath and sample
+datapath gates close and ``m_axis_tvalid`` falls. The port registers, the counter, the
+configuration, the ring and the whole gain engine keep running, so fading stays
+continuous in time and the first output after idle uses current gains.
+
+The first valid sample leaves idle at the core edge after its capture, so the sample
+datapath runs again from the next S edge, which is the one at which the packer stores
+it. The frozen pipeline held only zeros, so the output stream is the same as if the
+datapath had run through idle, except that ``m_axis_tvalid`` is low for every S edge at
+which the datapath did not run.
+
+.. code-block:: text
+
+   datapath runs at S edge t  <=>  not (quiet(t-1) and not valid(t-1))
+   quiet(t) = (count(t) == 1040),  count(t) = valid(t-1) ? 0 : min(count(t-1) + 1, 1040)
+
+where ``valid(t)`` is the enabled ``s_axis_tvalid`` captured at ``t``. Reset clears the
+counter, so the block leaves reset active.
+
+``m_axis_tvalid`` is high after S edge ``t`` when the datapath ran at ``t``, more than
+16 S edges have passed since reset, and ``rst_n`` is released. ``m_axis_tuser`` is high
+only with it.
+
+Resets
+------
+
+``rst_n`` resets the core, sample and quarter-rate logic, which form one synchronous
+group, except the divider counter. ``ring_rst_n`` resets the ring node. Each is
+asynchronous at its pin, passes a two-flop synchronizer on its own root clock and then a
+registered reset tree. Every reset in the RTL is synchronous, since ASAP7 scan flops
+have no reset pins. Pipeline data registers that flush within 16 S edges have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it covers
+   * - ``rst_n``
+     - 200 ns (10 ``ring_clk`` periods)
+     - synchronizer and tree (5 core cycles), one ``clk_q`` period, and the ring node's
+       view of the core reset (3 ``ring_clk`` periods) so that it aborts a transfer
+   * - ``ring_rst_n``
+     - 200 ns
+     - synchronizer and tree, and a core-side transfer already started (at most 4
+       ``ring_clk`` periods including the slot wait), which then finishes before the
+       node leaves reset
+
+Both clocks must run during either reset.
+
+**Core reset alone.** The configuration, idle state, history fill and gain engine return
+to their reset values. The port registers take no sample and ``m_axis_tvalid`` is low.
+The ring keeps passing frames, and the node refuses transfers while it sees the core in
+reset. A transfer in flight is aborted and reported as such.
+
+**Ring reset alone.** ``ring_out_valid`` is low and frames are dropped. The sample stream
+and the configuration are untouched. A transfer whose request already reached the core
+side is completed in full, because the transfer register is left out of the ring reset
+and the node takes no new transfer until the core side has finished. The status of that
+transfer is lost: the status register reads zero after a ring reset.
+
+Register ring
+-------------
+
+The frame format and the status bits are in the interface document. The node passes every
+word through one register stage. A frame addressed to it (hop count 0 and not yet taken) is
+marked taken, its last word carries the node's status, and for a fetch the data words carry
+the read-data register.
+
+A write or read is posted. When its frame is accepted the address and data are loaded into
+the transfer register and a request goes to the core side through a two-flop synchronizer.
+The core side performs the access (a register at once, a coefficient access in its ring
+slot of the gain round), sets an acknowledge with the read data held, and waits for the
+request to fall before it drops the acknowledge. The node records completion when it sees
+the acknowledge, drops the request and frees the transfer register when the acknowledge
+falls. A core reset aborts the handshake on both sides: the node drops the request when
+it sees the core in reset, and the core side, after its reset, waits for the request to be
+low before it takes a new one.
+
+A transfer takes at most 11 ``ring_clk`` periods from its status word to the free transfer
+register. A write or read frame is accepted when its header arrives at least 16
+``ring_clk`` periods after the status word of the previous accepted transfer and the core
+side has been out of reset for 16 ``ring_clk`` periods. Two frames to one node with less
+spacing can be refused.
+
+Order of requests on one resource
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - ring write and gain-engine read of one coefficient word
+     - the write lands in slot 0, and every bin slot after it reads the new word
+   * - ring read and ring write of one coefficient word
+     - only one transfer is in flight per node, so they are ordered as accepted
+   * - configuration write to a bin in use
+     - delay and enable: eight outputs not specified, then the new value; increment:
+       from the bin's next slot; start phase and region: from its next restart or slot
+   * - two frames to one node
+     - the second is refused while the first is in flight
+   * - a frame during a core reset
+     - refused; a transfer in flight is aborted
+   * - a frame during a ring reset
+     - dropped
+   * - a frame mark during a restart
+     - the later mark restarts the round; outputs keep their marks
+   * - a frame mark in idle
+     - a mark needs ``s_axis_tvalid``, so the marked sample also leaves idle
+
+Units
+-----
+
+Internal names used across units. Widths are at ``NUM_BINS = 10``, ``NB`` for short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clocks
+     - job
+   * - ``ddc_clocking``
+     - root
+     - bypass muxes, divider, ``div_sync`` capture, idle register, four root gates
+   * - ``ddc_reset``
+     - root, ring root
+     - synchronizers and reset trees for ``rst_core`` and ``rst_ring``
+   * - ``ddc_input``
+     - sample ports
+     - port registers, enable mask, quiet counter
+   * - ``ddc_packer``
+     - sample datapath
+     - staging word, lane and word counters, fill counter
+   * - ``ddc_history_bank``
+     - sample datapath
+     - one SRAM copy, slot schedule, two bin readers
+   * - ``ddc_mac``
+     - core datapath
+     - operand capture, complex multiply, two-bin accumulate
+   * - ``ddc_adder_tree``
+     - sample datapath, sample ports
+     - five-input sum, round, saturate, output registers, mark delay, flush count
+   * - ``ddc_gain_engine``
+     - quarter, sample ports
+     - round, phase accumulators, coefficient banks, interpolation, gain registers
+   * - ``ddc_ring_node``
+     - ring root
+     - frame pass-through, parser, transfer register, status, read data
+   * - ``ddc_config``
+     - root
+     - handshake core side, registers, coefficient requests
+
+The signals between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``clk_root``, ``clk_core_dp``, ``clk_s_port``, ``clk_s_dp``, ``clk_q``,
+       ``ring_root``
+     - clocking, all
+     - the branches above
+   * - ``s_en``, ``q_en``
+     - clocking, MAC and gain engine
+     - high in the core cycle before an S edge or a Q edge
+   * - ``idle``
+     - clocking, adder tree and config
+     - idle register (root)
+   * - ``quiet``
+     - input, clocking
+     - counter at 1,040 and the captured sample invalid
+   * - ``rst_core``, ``rst_ring``
+     - reset, all
+     - synchronous resets, active high
+   * - ``sample[23:0]``, ``mark``
+     - input, packer, adder tree, gain engine
+     - captured sample, zero when invalid; frame mark
+   * - ``write_word[95:0]``, ``lane[1:0]``, ``word_count[7:0]``, ``fill[10:0]``
+     - packer, banks
+     - staging word, lane counter, next word index, samples since reset (saturating)
+   * - ``bin_sample[NB*24-1:0]``
+     - banks, MACs
+     - bin register of each bin, I in the low 12 bits
+   * - ``gain[NB*28-1:0]``
+     - gain engine, MACs
+     - gain register of each bin, I in the low 14 bits
+   * - ``mac_sum[NB/2*56-1:0]``
+     - MACs, adder tree
+     - accumulator of each MAC, I in the low 28 bits
+   * - ``xfer_*``
+     - ring node, config
+     - request, write flag, address, data (held), acknowledge, read data, core ready
+   * - ``coef_*``
+     - config, gain engine
+     - pending coefficient access and its completion
+   * - configuration fields
+     - config, all
+     - ``block_enable``, ``scale``, per bin ``enable``, ``delay``, ``increment``,
+       ``start``, ``base``, ``length``
