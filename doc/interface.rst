@@ -322,8 +322,11 @@ which they were accepted. Requests on other resources meet as follows:
    * - coefficient write and the gain engine's read of the same word
      - the write is done in slot 0 of the gain round; every bin slot after it reads the
        new word
-   * - write of ``BIN_DELAY`` or ``BIN_CONTROL`` to a bin in use
-     - that bin's contribution to the next eight outputs is not specified
+   * - write of ``BIN_DELAY`` to a bin in use
+     - that bin's contribution to seven outputs around the change is not specified
+       (specification, History)
+   * - write of ``BIN_CONTROL.enable``
+     - applies from the bin's next sample, without a transient
    * - write of ``BIN_INCREMENT``
      - used from the bin's next slot
    * - write of ``BIN_START`` or ``BIN_REGION``

@@ -114,9 +114,10 @@ captured at edge ``n − d_b``. The bin register is simply scheduled for output 
 History
 -------
 
-The packer keeps a two-bit lane counter and an eight-bit word counter, both cleared by
-reset. Sample 0 is the one captured at the first S edge after reset, so a sample's lane
-is its index modulo 4. A word holds four samples in bits ``[95:0]``, lane ``l`` at
+The packer keeps a two-bit lane counter and an eight-bit word counter, which reset to 3
+and 255. The first S edge after reset therefore closes a dummy word 255 with the port
+registers' reset value, and sample 0, the one captured at that edge, lands in lane 0. A
+sample's lane is its index modulo 4. A word holds four samples in bits ``[95:0]``, lane ``l`` at
 ``[24l+23:24l]``, and bits ``[127:96]`` are written as zero. Every one of the
 ``NUM_BINS/2`` banks receives the same words, at the same address (word index modulo 256).
 
@@ -156,11 +157,14 @@ output.
 
 **Bin enable.** A disabled bin contributes zero. Its reads still take place.
 
-**Delay change.** The delay is read at the read slot (address) and at each selection
-(position). For the eight output samples after a change of ``BIN_DELAY`` or
-``BIN_CONTROL.enable`` reaches the bin, its contribution is not specified; from then on it
-follows the new value. To change a delay without that transient, disable the bin, change
-the delay, and enable it again after eight samples.
+**Delay change.** The delay is read once per word period, at the bin's read slot, and
+its low two bits travel with the word into the window. When a new ``BIN_DELAY`` reaches
+the bin at S edge ``t``, that bin's contribution to outputs ``t − 5`` to ``t + 1`` is not
+specified, and from output ``t + 2`` it follows the new delay. A change of
+``BIN_CONTROL.enable`` applies from the next load of the bin register, without a
+transient. To change a delay cleanly, disable the bin, change the delay, and enable it
+again at least ten samples later. Within 1,032 samples of reset, a stale word can reach
+the unspecified outputs of such a change, since the fill mask uses the current delay.
 
 Gain engine
 -----------
@@ -214,8 +218,10 @@ edge ``Q0``, which is ``m + 1`` or ``m + 2`` because ``clk_q`` rises on every se
 edge. Every bin is marked for restart, and loads ``BIN_START`` in its next slot. The
 engine records which of the two cases occurred and loads gains one S edge later in the
 first case, so that bin ``b`` receives its restarted gain at S edge ``m + 2b + 15`` in
-both. That choice holds until the next mark. If marks fall on two consecutive samples,
-the later one restarts the round.
+both. That choice holds until the next mark, and a slot issued before a restart still
+loads its gain with the choice of the round that issued it. If marks fall on two
+consecutive samples, the later one restarts the round. Slots issued before the restart
+edge use the old phase plus the increment.
 
 A gain update for a bin applies to output ``n`` once it is loaded by S edge ``n + 8``
 (even bin) or ``n + 9`` (odd bin), since the MAC captures the even bin's operands at S
@@ -435,8 +441,9 @@ Order of requests on one resource
    * - ring read and ring write of one coefficient word
      - only one transfer is in flight per node, so they are ordered as accepted
    * - configuration write to a bin in use
-     - delay and enable: eight outputs not specified, then the new value; increment:
-       from the bin's next slot; start phase and region: from its next restart or slot
+     - delay: seven outputs not specified, then the new value; enable: from the next
+       sample; increment: from the bin's next slot; start phase and region: from its next
+       restart or slot
    * - two frames to one node
      - the second is refused while the first is in flight
    * - a frame during a core reset
