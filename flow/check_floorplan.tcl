@@ -1,0 +1,191 @@
+# Floorplan targets on a placed database (openroad, in the ORFS environment)
+#
+#   CHECK_ODB         placed database (default: RESULTS_DIR/3_place.odb)
+#   CHECK_FLOORPLAN   database of the floorplan step (default: RESULTS_DIR/2_1_floorplan.odb)
+
+source $::env(FLOW_LIB)/flow.tcl
+
+set placed [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$::env(RESULTS_DIR)/2_1_floorplan.odb"}]
+read_db $placed
+
+# Utilization at the floorplan, before taps and repair
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $floorplan
+set floorplan_block [[$floorplan_db getChip] getBlock]
+lassign [flow::design_area $floorplan_block] cell_area macro_area
+lassign [flow::core_box $floorplan_block] x0 y0 x1 y1
+set utilization [expr {($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]
+flow::judge [expr {abs($utilization - $::env(CORE_UTILIZATION_TARGET)) <= 0.01}] utilization \
+  [format "%.1f%% of the core in cells and macros at the floorplan, target %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION_TARGET)}]]
+odb::dbDatabase_destroy $floorplan_db
+
+# Outline
+set block [flow::block]
+lassign [flow::core_box] core_x0 core_y0 core_x1 core_y1
+lassign [flow::die_box] die_x0 die_y0 die_x1 die_y1
+set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+flow::judge [expr {abs($aspect - $::env(CORE_ASPECT_TARGET)) <= 0.01}] aspect \
+  [format "core %.2f x %.2f um, %.3f to 1, target %.2f" [expr {$core_x1 - $core_x0}] \
+    [expr {$core_y1 - $core_y0}] $aspect $::env(CORE_ASPECT_TARGET)]
+
+# SRAM row
+# One row, flush with the north edge of the core and with its west and east ends. Each
+# SRAM stands upright, unrotated or mirrored, and its pin edge faces a channel of at least
+# SRAM_CHANNEL_MIN.
+set row {}
+foreach macro [flow::macros] {
+  lappend row [list [lindex [flow::inst_box $macro] 0] $macro]
+}
+set row [lmap entry [lsort -real -index 0 $row] {lindex $entry 1}]
+set expected [concat [lmap macro [flow::find_insts {g_lane*.u_bank.u_sram.u_macro}] {$macro getName}] \
+  u_gain_engine.u_coef_even.u_macro u_gain_engine.u_coef_odd.u_macro]
+set names [lmap macro $row {$macro getName}]
+flow::judge [expr {$names eq $expected}] sram_order "west to east: [join $names {, }]"
+
+set flush 0.3
+foreach macro $row {
+  lassign [flow::inst_box $macro] mx0 my0 mx1 my1
+  set name [$macro getName]
+  set orientation [$macro getOrient]
+  flow::judge [expr {[$macro getPlacementStatus] in {FIRM LOCKED COVER}}] sram_fixed "$name [$macro getPlacementStatus]"
+  flow::judge [expr {$orientation in {R0 MY}}] sram_upright "$name $orientation"
+  flow::judge [expr {$my1 <= $core_y1 + 0.0005 && $core_y1 - $my1 <= $flush && $my0 >= $core_y0}] sram_north \
+    [format "%s top %.3f, core top %.3f" $name $my1 $core_y1]
+}
+lassign [flow::inst_box [lindex $row 0]] first_x0
+lassign [flow::inst_box [lindex $row end]] - - last_x1
+flow::judge [expr {abs($first_x0 - $core_x0) <= $flush && abs($core_x1 - $last_x1) <= $flush}] sram_ends \
+  [format "row from %.3f to %.3f, core from %.3f to %.3f" $first_x0 $last_x1 $core_x0 $core_x1]
+
+for {set index 0} {$index < [llength $row]} {incr index} {
+  set macro [lindex $row $index]
+  lassign [flow::inst_box $macro] mx0 - mx1
+  set west [expr {$index == 0 ? $core_x0 : [lindex [flow::inst_box [lindex $row [expr {$index - 1}]]] 2]}]
+  set east [expr {$index == [llength $row] - 1 ? $core_x1 : [lindex [flow::inst_box [lindex $row [expr {$index + 1}]]] 0]}]
+  if {[$macro getOrient] eq "MY"} {
+    set facing [expr {$east - $mx1}]
+  } else {
+    set facing [expr {$mx0 - $west}]
+  }
+  flow::judge [expr {$facing >= $::env(SRAM_CHANNEL_MIN)}] sram_pins \
+    [format "%s %s faces a channel of %.2f um" [$macro getName] [$macro getOrient] $facing]
+}
+
+# Keep-outs
+# No row and no standard cell reaches into the halo around an SRAM.
+set halo_x $::env(SRAM_HALO)
+set halo_y $::env(SRAM_HALO)
+set keepouts [lmap macro $row {flow::grow [flow::inst_box $macro] $halo_x $halo_y}]
+set intruding_rows 0
+foreach site_row [$block getRows] {
+  set box [$site_row getBBox]
+  set box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {flow::to_um $value}]
+  foreach keepout $keepouts {
+    if {[flow::overlap $box $keepout]} {
+      incr intruding_rows
+    }
+  }
+}
+set intruding_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [flow::inst_box $inst]
+  foreach keepout $keepouts {
+    if {[flow::overlap $box $keepout]} {
+      lappend intruding_cells [$inst getName]
+    }
+  }
+}
+flow::judge [expr {$intruding_rows == 0}] halo_rows [format "%d rows within %.2f x %.2f um of an SRAM" $intruding_rows $halo_x $halo_y]
+flow::judge [expr {[llength $intruding_cells] == 0}] halo_cells \
+  "[llength $intruding_cells] cells within the halo [lrange $intruding_cells 0 4]"
+
+# Pins
+# Sample input on the west edge and sample output on the east edge, both below the SRAM
+# row; every other signal pin on the south edge.
+set row_bottom $core_y1
+foreach macro $row {
+  set row_bottom [expr {min($row_bottom, [lindex [flow::inst_box $macro] 1])}]
+}
+set misplaced {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pin_count
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    lappend misplaced "$name (unplaced)"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set px0 [flow::to_um [$box xMin]]
+  set py0 [flow::to_um [$box yMin]]
+  set px1 [flow::to_um [$box xMax]]
+  set py1 [flow::to_um [$box yMax]]
+  if {[string match s_axis_* $name]} {
+    set ok [expr {abs($px0 - $die_x0) < 0.001 && $py1 <= $row_bottom}]
+  } elseif {[string match m_axis_* $name]} {
+    set ok [expr {abs($px1 - $die_x1) < 0.001 && $py1 <= $row_bottom}]
+  } else {
+    set ok [expr {abs($py0 - $die_y0) < 0.001}]
+  }
+  if {!$ok} {
+    lappend misplaced [format "%s at (%.2f, %.2f)" $name $px0 $py0]
+  }
+}
+flow::judge [expr {[llength $misplaced] == 0}] pin_edges \
+  "[expr {$pin_count - [llength $misplaced]}] of $pin_count pins on their edges [lrange $misplaced 0 4]"
+
+# Routing layers
+# Signal routing runs from M1 to MAX_ROUTING_LAYER, and the supply straps end there too.
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer M7] getRoutingLevel]
+flow::judge [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] routing_top "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
+flow::judge [expr {[[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] >= 1}] routing_bottom \
+  "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER)"
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend high "[$bterm getName] on [$layer getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [$wire getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        lappend high "[$net getName] strap on [$layer getName]"
+      }
+    }
+  }
+}
+flow::judge [expr {[llength $high] == 0}] layers_used "[llength $high] pins or straps above M7 [lrange [lsort -unique $high] 0 4]"
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend supply_pins "[$bterm getName]:[[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+set supply_pins [lsort -unique $supply_pins]
+flow::judge [expr {$supply_pins eq {VDD:M7 VSS:M7}}] supply_pins "supply pins [join $supply_pins {, }]"
+
+flow::finish_checks "Floorplan check"

@@ -1,0 +1,1 @@
+# kamet_ddc ECO script: no ECO has been made on this block.

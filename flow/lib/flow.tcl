@@ -1,0 +1,232 @@
+# Flow helpers shared by the block scripts (OpenROAD, on top of ORFS)
+
+namespace eval flow {}
+
+proc flow::block {{block ""}} {
+  return [expr {$block eq "" ? [ord::get_db_block] : $block}]
+}
+
+proc flow::dbu {} {
+  return [[[ord::get_db] getTech] getDbUnitsPerMicron]
+}
+
+proc flow::to_um {value} {
+  return [expr {double($value) / [flow::dbu]}]
+}
+
+proc flow::to_dbu {value} {
+  return [expr {round($value * [flow::dbu])}]
+}
+
+# Snap a length in um down to a multiple of pitch (um)
+proc flow::snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc flow::site {} {
+  foreach row [[flow::block] getRows] {
+    return [$row getSite]
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach site [$lib getSites] {
+      if {[$site getName] eq $::env(PLACE_SITE)} {
+        return $site
+      }
+    }
+  }
+  error "site $::env(PLACE_SITE) not found"
+}
+
+proc flow::core_box {{block ""}} {
+  set core [[flow::block $block] getCoreArea]
+  return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {flow::to_um $value}]
+}
+
+proc flow::die_box {{block ""}} {
+  set die [[flow::block $block] getDieArea]
+  return [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {flow::to_um $value}]
+}
+
+proc flow::inst_box {inst} {
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {flow::to_um $value}]
+}
+
+proc flow::master_area {master} {
+  return [expr {[flow::to_um [$master getWidth]] * [flow::to_um [$master getHeight]]}]
+}
+
+# Instances whose name matches a glob pattern, in name order
+proc flow::find_insts {pattern} {
+  set found {}
+  foreach inst [[flow::block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc flow::macros {{block ""}} {
+  set found {}
+  foreach inst [[flow::block $block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Cell kind from the master name (ASAP7)
+proc flow::cell_kind {master} {
+  set name [$master getName]
+  if {[$master isBlock]} {
+    return macro
+  }
+  switch -glob -- $name {
+    TAPCELL* { return tap }
+    FILLER* - DECAP* { return fill }
+    TIEHI* - TIELO* { return tie }
+    ICG* { return clock_gate }
+    SDF* - DFF* - DHL* - DLL* { return flop }
+    BUF* - HB* { return buffer }
+    INV* { return inverter }
+    default { return logic }
+  }
+}
+
+proc flow::cell_kinds {} {
+  set kinds [dict create]
+  foreach kind {logic inverter buffer flop clock_gate tie tap fill macro} {
+    dict set kinds $kind [list 0 0.0]
+  }
+  foreach inst [[flow::block] getInsts] {
+    set master [$inst getMaster]
+    set kind [flow::cell_kind $master]
+    lassign [dict get $kinds $kind] count area
+    dict set kinds $kind [list [incr count] [expr {$area + [flow::master_area $master]}]]
+  }
+  return $kinds
+}
+
+proc flow::report_cell_kinds {title} {
+  set kinds [flow::cell_kinds]
+  set total_count 0
+  set total_area 0.0
+  puts "\n$title"
+  puts [format "  %-12s %8s %12s" kind cells "area (um2)"]
+  dict for {kind figures} $kinds {
+    lassign $figures count area
+    puts [format "  %-12s %8d %12.1f" $kind $count $area]
+    incr total_count $count
+    set total_area [expr {$total_area + $area}]
+  }
+  puts [format "  %-12s %8d %12.1f" total $total_count $total_area]
+  return $kinds
+}
+
+# Share of each threshold voltage among the standard cells (taps and fill left out)
+proc flow::report_vt_mix {} {
+  set counts [dict create LVT 0 RVT 0 SLVT 0]
+  set total 0
+  foreach inst [[flow::block] getInsts] {
+    set master [$inst getMaster]
+    if {[flow::cell_kind $master] in {macro tap fill}} {
+      continue
+    }
+    switch -glob -- [$master getName] {
+      *_ASAP7_75t_SL { dict incr counts SLVT }
+      *_ASAP7_75t_L { dict incr counts LVT }
+      *_ASAP7_75t_R { dict incr counts RVT }
+    }
+    incr total
+  }
+  set shares {}
+  dict for {flavour count} $counts {
+    lappend shares [format "%s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  puts "Threshold voltages: [join $shares {, }]"
+  return $counts
+}
+
+# Cell area and macro area in um2 (taps and fill left out)
+proc flow::design_area {{block ""}} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[flow::block $block] getInsts] {
+    set master [$inst getMaster]
+    switch [flow::cell_kind $master] {
+      macro { set macros [expr {$macros + [flow::master_area $master]}] }
+      tap - fill {}
+      default { set cells [expr {$cells + [flow::master_area $master]}] }
+    }
+  }
+  return [list $cells $macros]
+}
+
+proc flow::port_names {pattern} {
+  set names {}
+  foreach bterm [[flow::block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Worst setup slack and total negative slack of each clock's endpoints at one corner
+proc flow::report_clock_slack {corner} {
+  puts [format "\n%-10s %12s %12s %10s" clock "WNS (ps)" "TNS (ps)" endpoints]
+  foreach clock [sta::sort_by_name [sta::all_clocks]] {
+    set name [sta::get_name $clock]
+    set worst ""
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay max -to [get_clocks $name] -corner $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+      incr count
+    }
+    if {$worst eq ""} {
+      puts [format "%-10s %12s %12s %10d" $name - - 0]
+    } else {
+      puts [format "%-10s %12.1f %12.1f %10d" $name $worst $total $count]
+    }
+  }
+}
+
+# Boxes are {x0 y0 x1 y1} in um
+proc flow::overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 0.001 && $bx0 < $ax1 - 0.001 && $ay0 < $by1 - 0.001 && $by0 < $ay1 - 0.001}]
+}
+
+proc flow::grow {box dx dy} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
+}
+
+# Checks print one line each and count their failures
+set flow::failures 0
+
+proc flow::judge {ok item detail} {
+  puts [format "%-5s %-15s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
+  if {!$ok} {
+    incr flow::failures
+  }
+}
+
+proc flow::finish_checks {title} {
+  if {$flow::failures > 0} {
+    puts "$title: $flow::failures failed"
+    exit 1
+  }
+  puts "$title: all passed"
+}
