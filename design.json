@@ -21,7 +21,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 0.9412, "target_ns": 0.9412},
     {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],

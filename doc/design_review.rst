@@ -125,3 +125,13 @@ the test or run that covers it. Bench runs are named by their ``+test`` argument
      - Ring slots come first in the round. Bins whose slot is not reached keep their
        last gain.
      - ``frame_sync``: marks every 16 samples with a coefficient access in flight
+   * - A1
+     - At ten bins the first synthesis gave 55,074 cells and the placement 58,215 before
+       the clock tree and repair, heading for about 66,000 placed cells against the
+       planned 48,000.
+     - major
+     - ``NUM_BINS = 8``: four history banks and four MACs, six SRAMs in the north row,
+       a gain round of ten slots. Throughput, latency and every interface are unchanged.
+       The floorplan keeps the plan's order with one bank pair and channel C dropped.
+     - trial placement record in runs/; the floorplan check in CI; the bench at eight
+       bins

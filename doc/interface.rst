@@ -125,16 +125,16 @@ sample restarts every bin's fading sequence, and the output of that sample carri
 with the gain ``g_b`` and the rounding defined in the specification (Arithmetic, Gain
 engine). Samples from before the last core reset count as zero.
 
-``m_axis_tvalid`` is high from 17 sample periods after ``rst_n`` is released until the
-block enters idle, which it does after 1,040 consecutive samples without ``s_axis_tvalid``
+``m_axis_tvalid`` is high from about 20 sample periods after ``rst_n`` is released (the
+reset synchronizer, the reset tree and 16 samples of pipeline flush) until the block
+enters idle, which it does after 1,040 consecutive samples without ``s_axis_tvalid``
 (or with ``CONTROL.enable`` low). In idle ``m_axis_tvalid`` is low and ``m_axis_tdata``
 holds its last value, which is zero. The first valid sample leaves idle, and every output
 from then on is valid again. The stream seen while valid is exactly the stream of a block
 that never went idle, with the idle periods left out.
 
-After ``rst_n`` is released the first 17 outputs are not valid, and the block then runs
-with ``CONTROL.enable`` low until the host enables it, so it enters idle 1,040 samples
-after reset unless enabled and fed.
+After reset the block runs with ``CONTROL.enable`` low until the host enables it, so it
+enters idle 1,040 samples after reset unless enabled and fed.
 
 Registers
 ---------
@@ -176,7 +176,8 @@ are 16-bit words on the ring.
    * - ``0x0104 + 16b``
      - ``BIN_REGION``
      - read, write
-     - ``[7:0]`` base word, ``[11:8]`` length as log2 of the points (1 to 11)
+     - ``[7:0]`` base word, ``[11:8]`` length as log2 of the points (1 to 11; 0 holds
+       the gain at point 0)
    * - ``0x8000 + word``
      - ``COEF_EVEN``
      - read, write
@@ -303,7 +304,9 @@ periods after the status word of the previous accepted transfer to the same node
 the core side has been out of reset for 16 ``ring_clk`` periods. With less spacing it may
 be refused, and the host sends it again.
 
-During ``ring_rst_n`` the node drops every frame (``ring_out_valid`` low). During
+During ``ring_rst_n`` the node drops every frame (``ring_out_valid`` low from at most
+four ``ring_clk`` cycles after the pin falls, through the synchronizer, until the fourth
+cycle after it rises). During
 ``rst_n`` alone the node passes frames and refuses transfers, and a transfer in flight is
 reported as aborted. After a ring reset the status register is zero. A transfer whose
 request had already reached the core side is then completed in full or not at all.
@@ -331,9 +334,8 @@ which they were accepted. Requests on other resources meet as follows:
      - used from the bin's next slot
    * - write of ``BIN_START`` or ``BIN_REGION``
      - used from the next restart (start) or slot (region)
-   * - write of ``CONTROL.scale``
-     - used from the next output; the output in the same sample period may use either
-   * - write of ``CONTROL.enable``
-     - applies to the sample captured at the next S edge or the one after
+   * - write of ``CONTROL``
+     - the new enable applies from the sample captured at the first S edge after the
+       write reaches the core, and the new scale from the output presented at the second
    * - frame mark while a restart is pending
      - the later mark restarts the round

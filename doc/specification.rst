@@ -3,7 +3,7 @@ kamet-ddc specification
 
 kamet-ddc convolves one complex sample stream with a delay-Doppler channel. Samples at
 531.25 MS/s are written into a 1,024-sample history, and each of ``NUM_BINS`` delay bins
-(10 by default) takes the sample at its own delay and multiplies it by a complex gain that
+(8 in this implementation) takes the sample at its own delay and multiplies it by a complex gain that
 changes slowly with time. The products are summed, scaled, rounded and saturated, and leave
 as one 16-bit I and Q output per sample period. The block is hardened flat in ASAP7 at
 1.0625 GHz. The ports and registers are given in the interface document (Ports, Registers
@@ -51,7 +51,7 @@ The output for sample period ``n`` is
 
 where ``x_b[n]`` is ``x[n - d_b]`` for an enabled bin whose sample was written after reset,
 and zero otherwise. ``>>>`` is an arithmetic shift (round half up) and ``sat16`` clips to
-−32,768 and +32,767. ``scale`` is ``CONTROL.scale``, 0 to 15. With all ten bins at full
+−32,768 and +32,767. ``scale`` is ``CONTROL.scale``, 0 to 15. Even with twelve bins at full
 scale ``|S|`` stays below 2^29, so the 31-bit sum never wraps.
 
 Sample timing
@@ -99,10 +99,10 @@ the 18 that the statement of work allows.
      - accumulator loads the even bin, adds the odd bin
      - ``clk_core``
    * - n + 12
-     - adder tree captures the five MAC sums
+     - adder tree captures the MAC sums
      - ``clk_s``
    * - n + 13
-     - five-input sum (31 bits)
+     - sum of the MAC sums (31 bits)
      - ``clk_s``
    * - n + 14
      - scale, round, saturate, output register
@@ -176,7 +176,7 @@ in the odd bank otherwise, at index ``j = p >> 1``, word ``j >> 2``, lane ``j mo
 (lane ``l`` in bits ``[32l+31:32l]``).
 
 **Round.** The engine works in rounds of ``R = NUM_BINS + 2`` slots, one ``clk_q`` cycle
-each (24 sample periods at ten bins). Slot 0 performs a pending coefficient write from the
+each (20 sample periods at eight bins). Slot 0 performs a pending coefficient write from the
 register ring, slot 1 a pending coefficient read, and slot ``b + 2`` serves bin ``b``. The
 ring slots come first, so a round that a frame mark cuts short still serves them.
 
@@ -196,13 +196,14 @@ and the new phase selects two neighbouring points of the bin's region:
    even  = ((p is even) ? p : q) >> 1         index in the even bank
    odd   = ((p is even) ? q : p) >> 1         index in the odd bank
    word  = (BIN_REGION.base + (index >> 2)) mod 256, lane = index mod 4, for each bank
-   p0    = point p, p1 = point q              (from the even or odd bank as p and q fall)
+   p0    = point p, p1 = point q              (each from the bank where it falls)
    f     = phase[20:13]                       eight-bit fraction
    a     = p0 * 256 + (p1 - p0) * f           25 bits
    g     = sat14( (a + 512) >>> 10 )          for I and Q alike
 
 A region therefore holds ``2^len`` points (2 to 2,048) in ``2^len / 8`` words of each bank,
-from word ``base``. A full-scale point of +32,767 gives 8,192 after rounding, which
+from word ``base``. A length of 0 gives the single point 0 as both neighbours, so the gain
+stays at that point, and lengths 12 to 15 act as 11. A full-scale point of +32,767 gives 8,192 after rounding, which
 ``sat14`` clips to +8,191, so the gain never wraps at its peak.
 
 **Pipeline.** Slot ``i`` starts at ``clk_q`` edge ``Q0 + i``. The phase and both bank
@@ -227,15 +228,15 @@ A gain update for a bin applies to output ``n`` once it is loaded by S edge ``n 
 (even bin) or ``n + 9`` (odd bin), since the MAC captures the even bin's operands at S
 edge ``n + 9`` and the odd bin's one core cycle later. In output terms, bin ``b`` uses its
 restarted gain from output ``m + 2b + 7`` if ``b`` is even and ``m + 2b + 6`` if it is
-odd, and steps to its next phase every ``2R`` outputs after that. With ten bins the last
-bin restarts at output ``m + 24``. ``m_axis_tuser`` marks output ``m`` itself. These
+odd, and steps to its next phase every ``2R`` outputs after that. With eight bins the
+last bin restarts at output ``m + 20``. ``m_axis_tuser`` marks output ``m`` itself. These
 offsets are the same after every reset and in every instance that shares the divider
 phase.
 
 **Marks closer than a round.** Each mark restarts the round from slot 0. With marks every
 ``M`` samples and ``M < 2R``, only the slots that fit are reached, so the ring slots are
 always served and bins with a late slot keep the gain that they last received. Marks at
-least ``2R + 8`` samples apart (32 at ten bins) update every bin in every frame.
+least ``2R`` samples apart (20 at eight bins) update every bin in every frame.
 
 **Coefficient access.** A coefficient write lands in slot 0 and a read in slot 1, so a bin
 slot later in the same round sees the new word. A ring access never meets a bin read on
@@ -255,7 +256,7 @@ cycle. The 28-bit sum is complete one core cycle before the next S edge, where t
 tree captures it. The accumulate loop (28-bit add with its load select) closes in one core
 cycle.
 
-The adder tree captures the five sums on ``clk_s``, adds them in the next S cycle, and
+The adder tree captures the ``NUM_BINS/2`` sums on ``clk_s``, adds them in the next S cycle, and
 then shifts by ``scale``, rounds, saturates and registers the output.
 
 Clocks
@@ -458,7 +459,7 @@ Order of requests on one resource
 Units
 -----
 
-Internal names used across units. Widths are at ``NUM_BINS = 10``, ``NB`` for short.
+Internal names used across units, with ``NB`` for ``NUM_BINS``.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +487,7 @@ Internal names used across units. Widths are at ``NUM_BINS = 10``, ``NB`` for sh
      - operand capture, complex multiply, two-bin accumulate
    * - ``ddc_adder_tree``
      - sample datapath, sample ports
-     - five-input sum, round, saturate, output registers, mark delay, flush count
+     - sum of the MAC sums, round, saturate, output registers, mark delay, flush count
    * - ``ddc_gain_engine``
      - quarter, sample ports
      - round, phase accumulators, coefficient banks, interpolation, gain registers

@@ -4,9 +4,12 @@
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from kamet_ddc_model import NUM_BINS
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
-NUM_BINS = 10
 ROUND = NUM_BINS + 2
 QUIET_LIMIT = 1040
 LATENCY = 14
@@ -96,7 +99,8 @@ class Case:
         odd = (q if p % 2 == 0 else p) >> 1
         even_word = self.even[(base + (even >> 2)) % 256] >> (32 * (even % 4))
         odd_word = self.odd[(base + (odd >> 2)) % 256] >> (32 * (odd % 4))
-        p0, p1 = (even_word, odd_word) if p % 2 == 0 else (odd_word, even_word)
+        p0 = even_word if p % 2 == 0 else odd_word
+        p1 = even_word if q % 2 == 0 else odd_word
         f = (phase >> 13) & 0xFF
         result = []
         for shift in (0, 16):
@@ -134,8 +138,8 @@ class Case:
 
 
 def main():
-    names = sys.argv[1:] or ["workload", "idle_exit", "delays", "saturation", "rounding",
-                             "regions", "frame_sync"]
+    names = sys.argv[1:] or ["workload", "idle_exit", "delays", "delays_far", "saturation",
+                             "rounding", "regions", "regions_long", "frame_sync"]
     failures = 0
     for name in names:
         case = Case(name)

@@ -1,6 +1,6 @@
 """Bit-exact cycle model of kamet-ddc as seen at its sample ports."""
 
-NUM_BINS = 10
+NUM_BINS = 8
 LATENCY = 14
 QUIET_LIMIT = 1040
 COEF_WORDS = 256

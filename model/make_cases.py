@@ -172,7 +172,7 @@ def random_bins(case, bin_delays, lengths, largest_increment=1 << 26):
 
 def workload():
     case = Case("workload", 1)
-    bin_delays = [0, 7, 33, 129, 250, 401, 512, 777, 900, 1023]
+    bin_delays = [0, 7, 33, 129, 401, 512, 777, 1023]
     case.random.shuffle(bin_delays)
     random_bins(case, bin_delays, [case.random.randrange(3, 7) for _ in range(NUM_BINS)])
     case.add(3000)
@@ -183,7 +183,7 @@ def workload():
 
 def idle_exit():
     case = Case("idle_exit", 2)
-    bin_delays = [0, 2, 15, 64, 100, 333, 600, 801, 1000, 1023]
+    bin_delays = [0, 2, 15, 100, 333, 600, 801, 1023]
     case.random.shuffle(bin_delays)
     random_bins(case, bin_delays, [case.random.randrange(3, 7) for _ in range(NUM_BINS)], 1 << 24)
 
@@ -201,15 +201,27 @@ def idle_exit():
 
 def delays():
     case = Case("delays", 3)
-
-    # 1,029 is stored as 5; bin 9 is disabled
-    bin_delays = [0, 1, 2, 3, 4, 5, 1022, 1023, 1024 + 5, 600]
-    random_bins(case, bin_delays, [4, 4, 4, 8, 4, 4, 4, 4, 4, 4], 1 << 23)
-    case.bins[9].enable = 0
+    bin_delays = [0, 1, 2, 3, 4, 5, 1022, 1023]
+    random_bins(case, bin_delays, [4, 4, 4, 8, 4, 4, 4, 4], 1 << 23)
     case.add(400, mark_first=True)
     case.add_gap(20)
     case.add(1000)
     case.mark(1100)
+    return case
+
+
+def delays_far():
+    case = Case("delays_far", 8)
+
+    # 1,029 is stored as 5, bin 1 is disabled, and 1,020 to 1,023 with the first case cover
+    # every lane of the oldest word
+    bin_delays = [1024 + 5, 600, 1020, 1021, 6, 7, 8, 512]
+    random_bins(case, bin_delays, [4, 4, 5, 3, 4, 6, 4, 4], 1 << 23)
+    case.bins[1].enable = 0
+    case.add(300, mark_first=True)
+    case.add_gap(20)
+    case.add(1100)
+    case.mark(700)
     return case
 
 
@@ -237,8 +249,8 @@ def saturation():
     for point in range(8):
         case.set_point(4, point, corners[(point * 3) % 4])
 
-    # small constant gains (16, 1, 16j, 1j, -16 - 16j) that land outputs near the rails
-    small = [(64, 0), (4, 0), (0, 64), (0, 4), (-64, -64)]
+    # small constant gains (16, 1, -16 - 16j) that land outputs near the rails
+    small = [(64, 0), (4, 0), (-64, -64)]
     for offset, value in enumerate(small):
         b = 5 + offset
         case.bins[b] = Bin(delay=500 + 10 * offset, base=5 + offset, length=1)
@@ -251,16 +263,15 @@ def saturation():
     case.stream += [[1, 0, 0, 0] for _ in range(500)]
     case.add(200, amplitude=4)
 
-    # aim six outputs at the rails and one step past them, through bins 5 to 8 alone
+    # aim six outputs at the rails and one step past them, through bins 5 and 6 alone
     targets = [(32767, -32768), (32768, -32769), (-32768, 32767),
                (-32769, 32768), (32767, 32767), (-32768, -32768)]
     for n, target in zip(range(560, 900, 60), targets):
-        for delay in (500, 510, 520, 530, 540):
-            case.stream[n - delay][2:] = [0, 0]
-        for value, coarse, fine in zip(target, (500, 520), (510, 530)):
+        case.stream[n - 520][2:] = [0, 0]
+        for part, value in enumerate(target):
             step = max(-2048, min(2047, value // 16))
-            case.stream[n - coarse][2] = step
-            case.stream[n - fine][2] = value - 16 * step
+            case.stream[n - 500][2 + part] = step
+            case.stream[n - 510][2 + part] = value - 16 * step
         case.aims[n] = target
     return case
 
@@ -287,9 +298,28 @@ def regions():
     case = Case("regions", 6)
 
     # bases near the top of the bank so that regions wrap to word 0
-    lengths = [1, 2, 3, 4, 5, 6, 7, 9, 10, 11]
-    bases = [255, 254, 255, 255, 254, 252, 250, 240, 200, 255]
-    bin_delays = [0, 3, 11, 17, 40, 64, 90, 128, 200, 255]
+    lengths = [1, 2, 3, 4, 5, 6, 7, 8]
+    bases = [255, 254, 255, 255, 254, 252, 250, 240]
+    bin_delays = [0, 3, 11, 17, 40, 64, 90, 128]
+    wrapping_regions(case, lengths, bases, bin_delays)
+    case.add(1500, mark_first=True)
+    case.mark(700)
+    return case
+
+
+def regions_long():
+    case = Case("regions_long", 9)
+    lengths = [9, 10, 11, 11, 10, 9, 1, 2]
+    bases = [240, 200, 255, 0, 129, 255, 0, 255]
+    bin_delays = [200, 255, 0, 9, 300, 77, 5, 1000]
+    wrapping_regions(case, lengths, bases, bin_delays)
+    case.add(1500, mark_first=True)
+    case.mark(900)
+    return case
+
+
+def wrapping_regions(case, lengths, bases, bin_delays):
+    """Bins that start on the last point of their region, with a nonzero fraction."""
     for b, length in enumerate(lengths):
         period = 1 << (21 + length)
         if length <= 6:
@@ -301,14 +331,11 @@ def regions():
         start = period - (1 << 21) + (case.random.randrange(1, 256) << 13)
         case.bins[b] = Bin(delay=bin_delays[b], base=bases[b], length=length,
                            start=start & 0xFFFFFFFF, increment=increment)
-    case.add(1500, mark_first=True)
-    case.mark(700)
-    return case
 
 
 def frame_sync():
     case = Case("frame_sync", 7)
-    bin_delays = [0, 1, 8, 20, 50, 100, 200, 300, 500, 700]
+    bin_delays = [0, 1, 8, 20, 50, 100, 300, 700]
     case.random.shuffle(bin_delays)
     random_bins(case, bin_delays, [case.random.randrange(3, 7) for _ in range(NUM_BINS)])
 
@@ -335,11 +362,11 @@ def frame_sync():
     frame(1)
     frame(80)
 
-    # runs just below and at the spacing that updates every bin in every frame
-    for _ in range(4):
-        frame(2 * ROUND + 7)
-    for _ in range(4):
-        frame(2 * ROUND + 8)
+    # runs just below and at the shortest spacing that reaches the last bin's slot, then around
+    # the spacing of 2R + 8 that the specification names for updating every bin
+    for spacing in (2 * ROUND - 1, 2 * ROUND, 2 * ROUND + 7, 2 * ROUND + 8):
+        for _ in range(4):
+            frame(spacing)
     frame(300)
 
     case.add(marks[-1] + 1)
@@ -355,7 +382,8 @@ def frame_sync():
     return case
 
 
-CASES = [workload, idle_exit, delays, saturation, rounding, regions, frame_sync]
+CASES = [workload, idle_exit, delays, delays_far, saturation, rounding, regions, regions_long,
+         frame_sync]
 
 
 def main():
@@ -367,7 +395,7 @@ def main():
         write_case(case, writes, expect)
         coefficients = sum(1 for write in writes if write[0] >= COEF_EVEN)
         checked = sum(1 for _, check in expect if check)
-        print(f"{case.name:11s} samples {len(case.stream):5d}  outputs {len(expect):5d}  "
+        print(f"{case.name:12s} samples {len(case.stream):5d}  outputs {len(expect):5d}  "
               f"checked {checked:5d}  writes {len(writes):4d} ({coefficients} coefficient)  "
               f"scale {scale}")
 

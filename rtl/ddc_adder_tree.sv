@@ -3,7 +3,7 @@
 // rounded half up and clipped to 16 bits. Valid and user run on the sample port clock, so
 // that they fall in idle while the data registers hold.
 module ddc_adder_tree #(
-  parameter int NUM_MACS = 5
+  parameter int NUM_MACS = 4
 ) (
   input  logic                   clk_s_dp,
   input  logic                   clk_s_port,
@@ -48,6 +48,14 @@ module ddc_adder_tree #(
   end
 
   // Scale, round and saturate
+  // The scale comes from a core-clock register, so it is copied onto clk_s first to give
+  // the rounding and saturation a whole sample period.
+  logic [3:0] scale_sample;
+
+  always_ff @(posedge clk_s_dp) begin
+    scale_sample <= scale;
+  end
+
   function automatic logic [15:0] scale_round(input logic signed [30:0] value,
                                               input logic [3:0] shift);
     logic signed [31:0] rounding;
@@ -64,7 +72,7 @@ module ddc_adder_tree #(
   endfunction
 
   always_ff @(posedge clk_s_dp) begin
-    m_axis_tdata <= {scale_round(sum_q, scale), scale_round(sum_i, scale)};
+    m_axis_tdata <= {scale_round(sum_q, scale_sample), scale_round(sum_i, scale_sample)};
   end
 
   // Mark delay

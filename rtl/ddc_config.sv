@@ -3,7 +3,7 @@
 // access then takes one cycle, and a coefficient access waits for the gain engine. The
 // acknowledge stays high with the read data held until the request falls.
 module ddc_config #(
-  parameter int NUM_BINS = 10
+  parameter int NUM_BINS = 8
 ) (
   input  logic                   clk_root,
   input  logic                   rst_core,

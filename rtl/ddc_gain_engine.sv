@@ -6,7 +6,7 @@
 // first or second S edge after each result, so that a restarted gain arrives at the same
 // S edge whichever clk_q phase the mark fell on.
 module ddc_gain_engine #(
-  parameter int NUM_BINS = 10
+  parameter int NUM_BINS = 8
 ) (
   input  logic                   clk_q,
   input  logic                   clk_s_port,

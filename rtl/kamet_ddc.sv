@@ -1,6 +1,6 @@
 // kamet-ddc delay-Doppler channel convolver, top level
 module kamet_ddc #(
-  parameter int NUM_BINS = 10
+  parameter int NUM_BINS = 8
 ) (
   input  logic        clk_core,
   input  logic        ring_clk,

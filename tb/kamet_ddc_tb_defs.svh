@@ -1,9 +1,10 @@
 // Constants, reporting and arithmetic of the kamet_ddc testbench
 
-  localparam int NUM_BINS = 10;
+  localparam int NUM_BINS = 8;
   localparam int LATENCY = 14;
   localparam int QUIET_LIMIT = 1040;
   localparam real RING_PERIOD_NS = 20.0;
+  localparam real SCAN_PERIOD_NS = 10.0;
   localparam real RESET_NS = 200.0;
 
   // ring frame fields

@@ -12,8 +12,12 @@
   longint last_accepted_status = -1000;
   logic stray_frames_allowed = 0;
 
+  // S edge count at each ring cycle
+  longint ring_s_count [1024];
+
   // frames leaving ring_out, and the ring reset seen from outside
   always @(negedge ring_clk) begin
+    ring_s_count[ring_cycle & 1023] = s_count;
     if (ring_monitor_on && ring_out_valid) begin
       if (ring_assembly == null) begin
         ring_assembly = new;

@@ -177,6 +177,14 @@
     stream_case("frame_sync", 14, 1);
   endtask
 
+  // a second configuration written while the block is still flushing the first case
+  task automatic run_two_cases(string first, string second);
+    run_case(first);
+    load_case(second);
+    configure_case(second);
+    stream_case(second, 0, 0);
+  endtask
+
   // saturation, then rounding after a core reset
   task automatic run_saturation();
     run_case("saturation");
@@ -231,6 +239,83 @@
                      filled_only, previous));
   endtask
 
+  // CONTROL written with a new scale and enable low, in dense traffic. The first output at the new
+  // scale is set against the first sample that the same write dropped, and against the ring.
+  task automatic scale_change_trials();
+    longint earliest_s;
+    longint latest_s;
+    longint status_cycle;
+    longint offset;
+    int new_scale;
+    int offsets_seen [int];
+    string unclear;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      new_scale = (own_scale == 11) ? 12 : 11;
+      stream_source = SOURCE_DENSE;
+      wait_s(20 + 7 * trial);
+      trial_old_scale = own_scale;
+      trial_new_scale = new_scale;
+      trial_switch_s = -1;
+      trial_cut = -1;
+      trial_previous_distinct = 0;
+      trial_switch_clear = 0;
+      trial_previous_cut_distinct = 0;
+      trial_cut_clear = 0;
+      trial_state = TRIAL_BEFORE;
+      host_write(ADDRESS_CONTROL, 128'(new_scale << 4), 2, "CONTROL with a new scale and enable low");
+      status_cycle = last_accepted_status;
+      while (ring_cycle < status_cycle + 13)
+        @(negedge ring_clk);
+      earliest_s = ring_s_count[status_cycle & 1023];
+      latest_s = ring_s_count[(status_cycle + 12) & 1023];
+      while (trial_state != TRIAL_CUT && s_count < latest_s + 2 * LATENCY)
+        @(s_tick);
+      wait_s(20);
+
+      // the block took no sample from the cut on
+      stream_source = SOURCE_QUIET;
+      model_enable = 0;
+      if (trial_cut >= 0)
+        for (longint index = trial_cut; index <= s_count; index++) begin
+          history_data[index & 4095] = 0;
+          history_mark[index & 4095] = 0;
+        end
+
+      if (trial_state != TRIAL_CUT) begin
+        fail($sformatf("scale change %0d: no output at the new scale without the dropped samples", trial));
+      end else begin
+        offset = trial_switch_s - trial_cut;
+        unclear = "";
+        if (!trial_switch_clear)
+          unclear = {unclear, ", switch unclear"};
+        if (!trial_cut_clear)
+          unclear = {unclear, ", cut unclear"};
+        note($sformatf("scale change %0d to %0d: first output at the new scale after S edge %0d, first sample dropped by enable low at S edge %0d (offset %0d%s), %0d S edges after the status word",
+                       trial, new_scale, trial_switch_s, trial_cut, offset, unclear, trial_switch_s - earliest_s));
+        if (trial_switch_clear && trial_cut_clear)
+          offsets_seen[int'(offset)] = 1;
+        if (trial_switch_s < earliest_s || trial_switch_s > latest_s + 2)
+          fail($sformatf("scale change %0d: first output at the new scale after S edge %0d, outside the transfer (S edges %0d to %0d)",
+                         trial, trial_switch_s, earliest_s, latest_s + 2));
+        // The enable applies at the first S edge after the write or the one after, and the scale from
+        // the output of the first or the second, so the two may differ by one either way.
+        if (trial_switch_clear && trial_cut_clear && (offset < -1 || offset > 1))
+          fail($sformatf("scale change %0d: first output at the new scale %0d S edges after the first sample dropped by the same write, expected -1 to 1",
+                         trial, offset));
+      end
+      trial_state = TRIAL_OFF;
+      own_scale = new_scale;
+
+      host_write(ADDRESS_CONTROL, 128'(1 + (own_scale << 4)), 2);
+      own_start();
+    end
+    foreach (offsets_seen[offset])
+      note($sformatf("scale change: offset %0d seen", offset));
+    if (offsets_seen.size() == 0)
+      fail("scale change: no trial showed a clear switch");
+  endtask
+
   task automatic run_idle();
     longint last_valid_s;
     longint fall_s = -1;
@@ -245,8 +330,12 @@
     host_read(ADDRESS_STATUS, data, "STATUS in traffic");
     if (data[1:0] != 2'b10 || data[15:8] != NUM_BINS)
       fail($sformatf("STATUS %h in traffic, expected filled, not idle, %0d bins", data[31:0], NUM_BINS));
+    scale_change_trials();
     wait_s(200);
 
+    // random traffic can end on an invalid sample, so the last two are valid
+    stream_source = SOURCE_DENSE;
+    wait_s(2);
     stream_source = SOURCE_QUIET;
     @(s_tick);
     last_valid_s = s_count;
@@ -275,7 +364,7 @@
   task automatic ring_registers();
     logic [127:0] value;
     logic [15:0] address;
-    logic [15:0] unmapped [6] = '{16'h0002, 16'h00ff, 16'h0105, 16'h01a0, 16'h4000, 16'h8200};
+    logic [15:0] unmapped [6] = '{16'h0002, 16'h00ff, 16'h0105, 16'h0100 + 16 * NUM_BINS, 16'h4000, 16'h8200};
     logic [31:0] bin_values [NUM_BINS][5];
 
     host_write(ADDRESS_CONTROL, 128'hffff_ffff, 2);
@@ -544,6 +633,29 @@
     ring_protocol();
   endtask
 
+  // The history still holds the traffic from before rst_n. The last bin, set to delay 1,023 soon
+  // after the release, reads only those samples, so every output stays zero while CONTROL.enable is low.
+  task automatic fill_mask_after_reset();
+    int bin = NUM_BINS - 1;
+    longint enabled_s;
+    logic [127:0] data;
+
+    zero_check_on = 1;
+    host_write(bin_address(bin, BIN_DELAY), 128'd1023, 2);
+    host_write(bin_address(bin, BIN_CONTROL), 128'h1, 2);
+    enabled_s = s_count;
+    host_read(ADDRESS_STATUS, data, "STATUS after rst_n");
+    if (data[1:0] != 2'b00)
+      fail($sformatf("STATUS %h soon after rst_n, expected neither idle nor filled", data[31:0]));
+    note($sformatf("bin %0d at delay 1023 enabled %0d S edges after rst_n was released", bin, enabled_s - core_release_s));
+    if (enabled_s > core_release_s + 900)
+      fail($sformatf("bench: bin %0d enabled %0d S edges after rst_n, too late to meet the samples from before it",
+                     bin, enabled_s - core_release_s));
+    while (s_count < core_release_s + 1100)
+      @(s_tick);
+    zero_check_on = 0;
+  endtask
+
   // rst_n in mid-traffic: frames pass, transfers are refused
   task automatic core_reset_during_traffic(int phase, logic [127:0] coefficient);
     ring_frame pass;
@@ -574,9 +686,7 @@
       end
     join
 
-    host_read(ADDRESS_STATUS, data, "STATUS after rst_n");
-    if (data[1:0] != 2'b00)
-      fail($sformatf("STATUS %h soon after rst_n, expected neither idle nor filled", data[31:0]));
+    fill_mask_after_reset();
     check_register(address, coefficient, "coefficient write refused during rst_n");
     check_register(ADDRESS_CONTROL, 128'h0, "CONTROL after rst_n");
     for (int register = 0; register < 5; register++)
@@ -584,8 +694,9 @@
                                                                          own_bin[1], register));
   endtask
 
-  // rst_n around the status word of a coefficient write: refused, done or aborted, never torn. From
-  // the first ring cycle after the release the host fetches, then writes until accepted.
+  // rst_n around the status word of a coefficient write, in steps of a quarter ring cycle: refused, done
+  // or aborted, never torn. From the first ring cycle after the release the host fetches, then writes
+  // until accepted.
   task automatic core_abort_sweep();
     logic [15:0] address = ADDRESS_COEF_ODD + 16'd100;
     logic [15:0] next_address = ADDRESS_COEF_EVEN + 16'd101;
@@ -602,7 +713,9 @@
     string outcome;
 
     host_write(address, old_value, 8);
-    for (int offset = -2; offset <= 8; offset++) begin
+    for (int step = -8; step <= 35; step++) begin
+      int offset = step >>> 2;
+      int late_ns = 2 + 5 * (step & 3);
       new_value = {$urandom, $urandom, $urandom, $urandom};
       next_value = {$urandom, $urandom, $urandom, $urandom};
       frame = write_frame(0, address, new_value, 8);
@@ -612,23 +725,23 @@
           longint fall_at = ring_cycle + 11 + offset;
           while (ring_cycle < fall_at)
             @(negedge ring_clk);
-          #(2 + 10 * (offset & 1));
+          #(late_ns);
           core_reset_assert();
           #(RESET_NS);
           core_reset_release();
         end
         ring_exchange(frame, back);
       join
-      write_status = target_status(frame, back, $sformatf("coefficient write with rst_n %0d cycles after its status",
-                                                          offset));
+      write_status = target_status(frame, back, $sformatf("coefficient write with rst_n %0d ring cycles and %0d ns after its status",
+                                                          offset, late_ns));
       outcome = "refused";
       if (write_status[ST_ACCEPTED]) begin
         last_accepted_status = frame.start + 10;
         host_wait_done("coefficient write cut by rst_n", 1, status, data);
         outcome = status[ST_DONE] ? "done" : "aborted";
       end else if (write_status[ST_CORE_READY]) begin
-        fail($sformatf("rst_n %0d cycles after the status: refused with core ready, status %s", offset,
-                       status_text(write_status)));
+        fail($sformatf("rst_n %0d ring cycles and %0d ns after the status: refused with core ready, status %s", offset,
+                       late_ns, status_text(write_status)));
       end
 
       attempts = 0;
@@ -649,18 +762,18 @@
 
       host_read(address, data, "coefficient after rst_n");
       if (outcome == "done" && data != new_value)
-        fail($sformatf("rst_n %0d cycles after the status: done, but the word reads %h, expected %h", offset, data,
-                       new_value));
+        fail($sformatf("rst_n %0d ring cycles and %0d ns after the status: done, but the word reads %h, expected %h", offset, late_ns,
+                       data, new_value));
       if (outcome == "aborted" && data != new_value && data != old_value)
-        fail($sformatf("rst_n %0d cycles after the status: aborted, and the word reads %h, neither %h nor %h",
-                       offset, data, old_value, new_value));
+        fail($sformatf("rst_n %0d ring cycles and %0d ns after the status: aborted, and the word reads %h, neither %h nor %h",
+                       offset, late_ns, data, old_value, new_value));
       if (outcome == "refused" && data != old_value)
-        fail($sformatf("rst_n %0d cycles after the status: refused, and the word reads %h, expected %h", offset,
-                       data, old_value));
+        fail($sformatf("rst_n %0d ring cycles and %0d ns after the status: refused, and the word reads %h, expected %h", offset,
+                       late_ns, data, old_value));
       if (outcome == "aborted")
         aborted++;
-      note($sformatf("rst_n %0d ring cycles after the status word of a coefficient write: %s; next write accepted %0d ring cycles after the release",
-                     offset, outcome, frame.start - core_release_ring));
+      note($sformatf("rst_n %0d ring cycles and %0d ns after the status word of a coefficient write: %s; next write accepted %0d ring cycles after the release",
+                     offset, late_ns, outcome, frame.start - core_release_ring));
       old_value = data;
       comparisons++;
     end
@@ -781,7 +894,7 @@
     ring_frame back;
     logic [15:0] status;
     logic [127:0] data;
-    logic [15:0] address = bin_address(7, BIN_INCREMENT);
+    logic [15:0] address = bin_address(5, BIN_INCREMENT);
     int first_working = -1;
 
     for (int delay = 0; delay <= 5; delay++) begin
@@ -883,6 +996,59 @@
     wait_s(500);
   endtask
 
+  // Scan mode with scan_en low puts every flop on scan_clk. With clk_core and ring_clk stopped, the
+  // outputs still move at scan_clk edges and a passing frame leaves one scan_clk cycle later.
+  task automatic scan_clock_capture();
+    ring_frame frame = read_frame(3, ADDRESS_CONTROL);
+    logic [33:0] previous;
+    logic [15:0] expected;
+    int changes = 0;
+    int words = 0;
+    int first = 6;
+
+    stream_source = SOURCE_DENSE;
+    wait_s(40);
+    output_checks_on = 0;
+    @(negedge clk_core);
+    core_clock_on = 0;
+    @(negedge ring_clk);
+    ring_clock_on = 0;
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1;
+    scan_clock_on = 1;
+
+    previous = {m_axis_tvalid, m_axis_tuser, m_axis_tdata};
+    for (int cycle = 0; cycle < 48; cycle++) begin
+      @(negedge scan_clk);
+      if ({m_axis_tvalid, m_axis_tuser, m_axis_tdata} != previous)
+        changes++;
+      previous = {m_axis_tvalid, m_axis_tuser, m_axis_tdata};
+
+      // ring_out shows the word that ring_in held one scan_clk cycle before
+      if (cycle > first && cycle <= first + frame.words.size()) begin
+        expected = frame.words[cycle - first - 1];
+        if (cycle == first + 1)
+          expected[15:12] = expected[15:12] - 4'd1;
+        if (!ring_out_valid || ring_out_data != expected)
+          fail($sformatf("scan mode: ring_out valid %0d data %h in scan_clk cycle %0d, expected word %0d (%h)",
+                         ring_out_valid, ring_out_data, cycle, cycle - first - 1, expected));
+        else
+          words++;
+      end else if (ring_out_valid) begin
+        fail($sformatf("scan mode: ring_out_valid high in scan_clk cycle %0d, outside the frame", cycle));
+      end
+      ring_in_valid = cycle >= first && cycle < first + frame.words.size();
+      ring_in_data = ring_in_valid ? frame.words[cycle - first] : 16'($urandom);
+    end
+    scan_clock_on = 0;
+
+    note($sformatf("scan mode: m_axis changed at %0d of 48 scan_clk cycles, %0d ring words passed", changes, words));
+    if (changes < 16)
+      fail($sformatf("scan mode: m_axis changed at only %0d of 48 scan_clk cycles in dense traffic", changes));
+    else
+      comparisons++;
+  endtask
+
   // div_sync pulses in and out of phase during traffic
   task automatic run_div_sync();
     bring_up();
@@ -921,4 +1087,5 @@
         fail($sformatf("bench: an out-of-phase div_sync gave %0d stretched periods", stretched_periods));
     end
     wait_s(100);
+    scan_clock_capture();
   endtask

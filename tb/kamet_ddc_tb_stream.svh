@@ -2,12 +2,15 @@
 
   // clocks
   realtime core_period = 0.9412;
+  logic core_clock_on = 1;
+  logic ring_clock_on = 1;
+  logic scan_clock_on = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     clk_core = 0;
     forever begin
-      #(core_period / 2) clk_core = 1;
+      #(core_period / 2) clk_core = core_clock_on;
       #(core_period / 2) clk_core = 0;
     end
   end
@@ -17,10 +20,20 @@
     ring_clk = 0;
     #7.319;
     forever begin
-      ring_clk = 1;
+      ring_clk = ring_clock_on;
       #(RING_PERIOD_NS / 2);
       ring_clk = 0;
       #(RING_PERIOD_NS / 2);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      while (scan_clock_on) begin
+        #(SCAN_PERIOD_NS / 2) scan_clk = 1;
+        #(SCAN_PERIOD_NS / 2) scan_clk = 0;
+      end
     end
   end
 
@@ -50,6 +63,7 @@
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_MARK = 2;
   localparam int SOURCE_CASE = 3;
+  localparam int SOURCE_DENSE = 4;
   int stream_source = SOURCE_QUIET;
   logic driven_valid = 0;
   logic driven_user = 0;
@@ -67,12 +81,28 @@
   logic valid_last = 0;
 
   localparam int OWN_BINS = 4;
-  int own_bin [OWN_BINS] = '{0, 3, 4, 9};
+  int own_bin [OWN_BINS] = '{0, 3, 4, 7};
   int own_delay [OWN_BINS] = '{0, 7, 300, 2};
   int own_point [OWN_BINS] = '{0, 3, 2, 6};
   logic [31:0] own_point_value [8] = '{32'h0000_4000, 32'h1000_e000, 32'hd8f0_1770, 32'h8000_7fff,
                                       32'h1111_2222, 32'h0003_04d2, 32'h7fff_8000, 32'h0000_0000};
   int own_scale = 11;
+
+  // scale change written together with enable low
+  localparam longint NO_CUT = 64'h7fff_ffff_ffff_ffff;
+  localparam int TRIAL_OFF = 0;
+  localparam int TRIAL_BEFORE = 1;
+  localparam int TRIAL_SWITCHED = 2;
+  localparam int TRIAL_CUT = 3;
+  int trial_state = TRIAL_OFF;
+  int trial_old_scale = 0;
+  int trial_new_scale = 0;
+  longint trial_switch_s = -1;
+  longint trial_cut = -1;
+  logic trial_previous_distinct = 0;
+  logic trial_switch_clear = 0;
+  logic trial_previous_cut_distinct = 0;
+  logic trial_cut_clear = 0;
 
   // expected m_axis_tvalid after an S edge
   localparam int EXPECT_LOW_RESET = 0;
@@ -83,6 +113,7 @@
 
   // outputs
   logic output_checks_on = 0;
+  logic zero_check_on = 0;
   logic [33:0] last_output = 0;
   longint unspecified_from_s = -1;
   longint unspecified_to_s = -1;
@@ -186,19 +217,19 @@
     valid_last = valid;
   endfunction
 
-  function automatic logic [31:0] own_output(longint n);
+  function automatic logic [31:0] own_output(longint n, int scale = own_scale, longint cut = NO_CUT);
     longint sum_i = 0;
     longint sum_q = 0;
     for (int k = 0; k < OWN_BINS; k++) begin
       longint index = n - own_delay[k];
-      logic [23:0] sample = (index >= history_floor) ? history_data[index & 4095] : 24'h0;
+      logic [23:0] sample = (index >= history_floor && index < cut) ? history_data[index & 4095] : 24'h0;
       logic [31:0] point = own_point_value[own_point[k]];
       longint gain_i = gain_of_point(point[15:0]);
       longint gain_q = gain_of_point(point[31:16]);
       sum_i += low12(sample) * gain_i - high12(sample) * gain_q;
       sum_q += low12(sample) * gain_q + high12(sample) * gain_i;
     end
-    return {16'(round_output(sum_q, own_scale)), 16'(round_output(sum_i, own_scale))};
+    return {16'(round_output(sum_q, scale)), 16'(round_output(sum_i, scale))};
   endfunction
 
   function automatic void check_outputs();
@@ -253,13 +284,26 @@
 
     if (case_compare_on && m_axis_tvalid)
       check_case_output();
+
+    if (zero_check_on && m_axis_tvalid) begin
+      if (m_axis_tdata != 0 || m_axis_tuser)
+        fail($sformatf("m_axis_tdata %h user %0d after S edge %0d, expected zero with only stale samples in the history",
+                       m_axis_tdata, m_axis_tuser, s_count));
+      else
+        comparisons++;
+    end
   endfunction
 
   function automatic void check_own_output(logic unspecified);
     longint n = s_count - LATENCY;
-    logic [31:0] expected = own_output(n);
+    logic [31:0] expected;
     logic expected_user = (n >= history_floor) && history_mark[n & 4095];
 
+    if (trial_state != TRIAL_OFF) begin
+      check_trial_output(n, expected_user);
+      return;
+    end
+    expected = own_output(n);
     if (m_axis_tdata == expected && m_axis_tuser == expected_user) begin
       comparisons++;
       return;
@@ -273,6 +317,54 @@
     fail($sformatf("output mismatch after S edge %0d (input %0d): I %0d Q %0d user %0d, expected I %0d Q %0d user %0d",
                    s_count, n, $signed(m_axis_tdata[15:0]), $signed(m_axis_tdata[31:16]), m_axis_tuser,
                    $signed(expected[15:0]), $signed(expected[31:16]), expected_user));
+  endfunction
+
+  // Outputs use the old scale, then the new one, and then miss the samples that the enable dropped.
+  function automatic void check_trial_output(longint n, logic marked);
+    logic [31:0] old_value = own_output(n, trial_old_scale);
+    logic [31:0] new_value = own_output(n, trial_new_scale);
+    logic [31:0] cut_value = own_output(n, trial_new_scale, (trial_cut >= 0) ? trial_cut : n);
+    logic user_ok = m_axis_tuser == marked;
+    logic matched = 0;
+
+    case (trial_state)
+      TRIAL_BEFORE:
+        if (m_axis_tdata == old_value) begin
+          matched = 1;
+        end else if (m_axis_tdata == new_value) begin
+          trial_switch_s = s_count;
+          trial_switch_clear = trial_previous_distinct;
+          trial_state = TRIAL_SWITCHED;
+          matched = 1;
+        end
+      TRIAL_SWITCHED:
+        if (m_axis_tdata == cut_value && cut_value != new_value) begin
+          trial_cut = n;
+          trial_cut_clear = trial_previous_cut_distinct;
+          trial_state = TRIAL_CUT;
+          user_ok = !m_axis_tuser;
+          matched = 1;
+        end else if (m_axis_tdata == new_value) begin
+          matched = 1;
+        end
+      default: begin
+        matched = m_axis_tdata == cut_value;
+        if (n >= trial_cut)
+          user_ok = !m_axis_tuser;
+      end
+    endcase
+    trial_previous_distinct = old_value != new_value;
+    trial_previous_cut_distinct = new_value != cut_value;
+
+    if (matched && user_ok) begin
+      comparisons++;
+      return;
+    end
+    fail($sformatf("output after S edge %0d (input %0d) around a scale change from %0d to %0d: I %0d Q %0d user %0d, expected I %0d Q %0d at the old scale, I %0d Q %0d at the new, I %0d Q %0d without input %0d",
+                   s_count, n, trial_old_scale, trial_new_scale, $signed(m_axis_tdata[15:0]),
+                   $signed(m_axis_tdata[31:16]), m_axis_tuser, $signed(old_value[15:0]), $signed(old_value[31:16]),
+                   $signed(new_value[15:0]), $signed(new_value[31:16]), $signed(cut_value[15:0]),
+                   $signed(cut_value[31:16]), (trial_cut >= 0) ? trial_cut : n));
   endfunction
 
   function automatic void check_case_output();
@@ -319,6 +411,11 @@
         driven_valid = ($urandom % 16) != 0;
         driven_data = 24'($urandom);
         driven_user = driven_valid ? (model_enable && ($urandom % 128) == 0) : 1'($urandom);
+      end
+      SOURCE_DENSE: begin
+        driven_valid = 1;
+        driven_data = 24'($urandom);
+        driven_user = 0;
       end
       SOURCE_MARK: begin
         driven_valid = 1;
