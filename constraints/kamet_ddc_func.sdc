@@ -80,6 +80,15 @@ set_input_delay {*}$ring_clock -min 9000 [get_ports ring_in_*]
 set_output_delay {*}$ring_clock -max 9000 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 9000 [get_ports ring_out_*]
 
+# Scan chain ports
+# In func the chains carry no data: scan_en is low, so every SI is deselected, and
+# scan_out shows the state of a chain's last flop, which nothing outside reads. The ports
+# are timed on clk_core with half a period outside, so that no path is left open.
+set_input_delay {*}$core_clock -max 470 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 470 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 470 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 470 [get_ports scan_out*]
+
 # Scan enable in the flow
 if {$test_inputs_free} {
   set_input_delay {*}$core_clock -max 0 [get_ports scan_en]

@@ -339,6 +339,37 @@ The core target is the tighter one, so the divided branches are built to the cor
 and carry 70 ps of margin. The SRAM clock pins may be clocked up to 60 ps early to cut
 the hold buffers on their inputs, within the 80 ps skew limit.
 
+Floorplan
+---------
+
+The outline follows from the first synthesis at eight bins: 6,463 um² of standard cells
+and six SRAMs of 16.72 by 84 um (8,427 um²) at 53% utilization and 1.4:1 give a core of
+198.29 by 141.48 um inside a 2.16 um margin, so the die is 202.61 by 145.80 um. The
+floorplan script derives these from the synthesized area, so they move only with the
+RTL.
+
+The SRAMs stand upright in one row flush with the north edge of the core. Their pins are
+all on one long side on M4, so they are mirrored in pairs that face a logic channel:
+
+.. code-block:: text
+
+   west                                                                   east
+   | H0 >| channel A |< H1 H2 >| channel B |< H3  CE >| channel G |< CO |
+   (> and < mark the pin side; H = history bank, CE and CO = even and odd
+    coefficient banks; channels 32.6 um wide, never under 14 um)
+
+Channels A and B hold the bank ports and bin readers of H0 to H3, and channel G the gain
+engine. The south band, about 57 um high, follows the data flow from west to east: the
+port registers and packer below H0, the MACs below their banks, the adder tree and output
+registers in the south-east with the output pins on the lower east edge. The gain bus
+runs west from channel G along the top of the band. The ring node, configuration, resets
+and clock root sit at the south centre next to their pins.
+
+Pins: the sample input on the west edge, the sample output on the lower east edge, and
+the ring, ``div_sync``, clocks, resets and scan pins on the south edge. Routing uses M1 to
+M7. The power grid adds M7 straps, the block's supply pins, above the platform's M1, M2,
+M5 and M6 grid, with M5 straps over the SRAMs to reach their M4 supply pins.
+
 Idle
 ----
 

@@ -73,6 +73,54 @@ for {set index 0} {$index < [llength $row]} {incr index} {
     [format "%s %s faces a channel of %.2f um" [$macro getName] [$macro getOrient] $facing]
 }
 
+# Channels
+# Each logic channel is faced by the SRAMs whose pins it serves: the history banks of
+# lanes 2k and 2k+1 across one channel, a last unpaired lane alone, and the two
+# coefficient banks across the gain engine's channel at the east end.
+set facing [dict create]
+foreach macro $row {
+  lassign [flow::inst_box $macro] mx0 - mx1
+  set edge [expr {[$macro getOrient] eq "MY" ? $mx1 : $mx0}]
+  foreach channel [flow::sram_channels] {
+    lassign $channel west east
+    if {abs($edge - $west) <= $flush || abs($edge - $east) <= $flush} {
+      dict lappend facing $channel [$macro getName]
+    }
+  }
+}
+set lanes [lmap macro [flow::find_insts {g_lane*.u_bank.u_sram.u_macro}] {$macro getName}]
+set wanted {}
+for {set lane 0} {$lane < [llength $lanes]} {incr lane 2} {
+  lappend wanted [lrange $lanes $lane [expr {$lane + 1}]]
+}
+lappend wanted {u_gain_engine.u_coef_even.u_macro u_gain_engine.u_coef_odd.u_macro}
+set served [lmap channel [flow::sram_channels] {
+  expr {[dict exists $facing $channel] ? [dict get $facing $channel] : {}}
+}]
+flow::judge [expr {$served eq $wanted}] sram_channels \
+  "[llength $served] channels, served: [join [lmap group $served {join $group { and }}] {; }]"
+
+# Clock entry
+# The clock pins stand below the channel that holds the middle of the core (or the
+# nearest one), so that the trunk rises into that channel's mouth and never under an SRAM.
+lassign [flow::trunk_channel] trunk_west trunk_east
+set outside {}
+foreach name {clk_core ring_clk scan_clk} {
+  set bterm [$block findBTerm $name]
+  set pins [expr {$bterm eq "NULL" ? {} : [$bterm getBPins]}]
+  if {[llength $pins] == 0 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    lappend outside "$name (unplaced)"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set px [flow::to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {$px < $trunk_west || $px > $trunk_east} {
+    lappend outside [format "%s at %.2f" $name $px]
+  }
+}
+flow::judge [expr {[llength $outside] == 0}] clock_entry \
+  [format "trunk channel %.2f to %.2f um %s" $trunk_west $trunk_east $outside]
+
 # Keep-outs
 # No row and no standard cell reaches into the halo around an SRAM.
 set halo_x $::env(SRAM_HALO)

@@ -1,5 +1,6 @@
 # Implementation flow targets (ORFS in $(FLOW_HOME)), included by the top Makefile
 
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BLOCK ?= kamet_ddc
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
@@ -17,8 +18,9 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_BLOCK)/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place ci-place floorplan-check flow-report final
+.PHONY: synth floorplan place cts grt route final ci-place floorplan-check flow-report clock-report
 
 synth:
 	$(ORFS) synth
@@ -29,8 +31,28 @@ floorplan:
 place:
 	$(ORFS) place
 
-final:
-	$(ORFS) finish
+# Clock tree and setup repair with the slow corner alone, then hold repair with the fast
+# corner alone. With both loaded, OpenSTA gives a divided clock the other corner's source
+# latency, and the repairs would chase misses that sign-off does not see.
+cts: place
+	$(ORFS) CORNERS=slow cts
+	if [ ! $(FLOW_RESULTS)/4_2_hold.odb -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(FLOW_BLOCK)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold && \
+	  cp $(FLOW_RESULTS)/4_2_hold.odb $(FLOW_RESULTS)/4_cts.odb; \
+	fi
+
+# Global route stops on overflow, or on a setup miss beyond GRT_SETUP_LIMIT (hooks/post_grt.tcl).
+# Its repair sees the slow corner only, so it may not remove buffers: the fast corner's
+# hold buffers would look redundant to it.
+grt: cts
+	$(ORFS) CORNERS=slow SKIP_BUFFER_REMOVAL=1 grt
+
+route: grt
+	$(ORFS) CORNERS=slow route
+
+# Fill, the final database and the GDS
+final: route
+	$(ORFS) CORNERS=slow finish
 
 # Placed database with clean constraints, legal macros and connected supplies
 ci-place: place
@@ -42,5 +64,15 @@ floorplan-check: place
 
 flow-report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Insertion delay by branch and slack, one corner a session, on the tree's database
+# (CLOCK_STAGE=4_cts, placement parasitics) or the final one (CLOCK_STAGE=6_final, its SPEF)
+CLOCK_STAGE ?= 6_final
+CLOCK_PARASITICS = $(if $(filter 6_final,$(CLOCK_STAGE)),CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef)
+clock-report:
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner CHECK_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_PARASITICS) \
+	    run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$(CLOCK_STAGE)_$$corner || exit 1; \
+	done
 
 $(PLACED_ODB): place

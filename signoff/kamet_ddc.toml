@@ -1,10 +1,16 @@
 include = "signoff/kamet_ddc.limits.toml"
 design = "design.json"
 
+# the bench run whose activity gives power: workload for sign-off, idle for the idle check
+[vars]
+power_run = "workload"
+# the database that layout and logic checks read: 6_final, or 3_place for an early look
+stage = "6_final"
+
 [files]
-synth = "build/kamet_ddc/synth.v"
-odb = "build/kamet_ddc/final.odb"
-gds = "build/kamet_ddc/final.gds"
+synth = "build/flow/results/asap7/kamet_ddc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/kamet_ddc/base/$stage.odb"
+gds = "build/flow/results/asap7/kamet_ddc/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -17,6 +23,30 @@ sdc = ["constraints/kamet_ddc_func.sdc"]
 name = "shift"
 sdc = ["constraints/kamet_ddc_shift.sdc"]
 
+# Every port is driven and loaded as the constraints say: a BUFx2 outside, 4 fF on outputs
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# the tester drives and strobes every port 2 ns from scan_clk in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
+
+# the chains idle in func, their ports timed on clk_core with half a period outside
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.47, 0.47]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.47, 0.47]
+
 # scan stitched on the placed database
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -25,4 +55,50 @@ stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches eight chains by placement"
 
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
+
+# Clock-domain crossings (Interface, Register ring; Specification, Resets)
+# clk_s and clk_q are gated from clk_core and belong to it. ring_clk and clk_core are
+# unrelated. scan_clk times nothing in func.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.xfer_request"]
+to = ["u_config.u_sync_request"]
+reason = "transfer request, a level held until the core acknowledges it, into a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.xfer_ack"]
+to = ["u_ring_node.u_sync_ack"]
+reason = "transfer acknowledge, a level held until the request falls, into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_ready"]
+to = ["u_ring_node.u_sync_ready"]
+reason = "core ready (core out of reset), a slow level, into a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.xfer_write", "u_ring_node.xfer_address", "u_ring_node.xfer_data"]
+gated_by = ["u_config.u_sync_request"]
+reason = "transfer register, loaded before the request rises and held until the acknowledge returns; the core captures it only in the cycle after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.xfer_read_data"]
+gated_by = ["u_ring_node.u_sync_ack"]
+reason = "read data, held by the core from the acknowledge until the request falls; the ring node captures it only while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asynchronous at the port, into the core's two-flop synchronizer; the core resets synchronously from its output"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset, asynchronous at the port, into the ring's two-flop synchronizer; the ring node resets synchronously from its output"

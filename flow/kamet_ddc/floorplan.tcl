@@ -49,9 +49,11 @@ if {$channel < $::env(SRAM_CHANNEL_MIN)} {
 puts [format "SRAM row: %d macros, %d channels of %.2f um" [llength $row] $channel_count $channel]
 
 # Placement, flush with the north edge
-# place_macro puts the pins on their tracks and may round the origin up past the core's
-# edge. An SRAM that sticks out is lowered by the overshoot until it lies inside.
-proc place_inside {macro x y orientation top} {
+# place_macro puts the pins on their M4 tracks and rounds the origin to the nearest one,
+# which can be past the core's edge. An SRAM that sticks out is lowered by the overshoot
+# and one track pitch, so that the next rounding lands on a lower track.
+set track_pitch [flow::to_um [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+proc place_inside {macro x y orientation top pitch} {
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     $macro setPlacementStatus UNPLACED
     place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
@@ -59,7 +61,7 @@ proc place_inside {macro x y orientation top} {
     if {$overshoot <= 0.0005} {
       return
     }
-    set y [expr {$y - $overshoot - 0.001}]
+    set y [expr {$y - $overshoot - $pitch}]
   }
   error "[$macro getName] does not fit under the core's north edge"
 }
@@ -72,7 +74,7 @@ foreach entry $row {
   if {$macro eq $last} {
     set x [expr {$core_x1 - $macro_width}]
   }
-  place_inside $macro $x $y $orientation $core_y1
+  place_inside $macro $x $y $orientation $core_y1 $track_pitch
   set x [expr {$x + $macro_width}]
   if {$orientation eq "MY" && $macro ne $last} {
     set x [expr {$x + $channel}]

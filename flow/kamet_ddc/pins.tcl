@@ -22,9 +22,12 @@ set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_bottom $band_top] \
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $band_bottom $band_top] \
   -pin_names [flow::port_names m_axis_*]
 
-# Clocks at the middle of the south edge, under the clock root
+# Clocks on the south edge below the trunk channel, so that the trunk rises straight
+# into the channel's mouth and never runs under an SRAM
+lassign [flow::trunk_channel] trunk_west trunk_east
+set trunk [expr {($trunk_west + $trunk_east) / 2}]
 set clock_ports [concat [flow::port_names clk_core] [flow::port_names ring_clk] [flow::port_names scan_clk]]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$centre - 4}] [expr {$centre + 4}]] \
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$trunk - 4}] [expr {$trunk + 4}]] \
   -pin_names $clock_ports
 
 # Ring and resets west of the clocks, divider sync and test ports east of them
@@ -32,7 +35,7 @@ set south_west [concat [flow::port_names ring_in_*] [flow::port_names ring_out_*
   [flow::port_names rst_n] [flow::port_names ring_rst_n]]
 set south_east [concat [flow::port_names div_sync] [flow::port_names scan_mode] \
   [flow::port_names scan_en] [flow::port_names scan_in*] [flow::port_names scan_out*]]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$centre - $quarter}] [expr {$centre - 5}]] \
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$centre - $quarter}] [expr {$trunk - 5}]] \
   -pin_names $south_west
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$centre + 5}] [expr {$centre + $quarter}]] \
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$trunk + 5}] [expr {$centre + $quarter}]] \
   -pin_names $south_east

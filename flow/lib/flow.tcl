@@ -174,15 +174,17 @@ proc flow::port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Worst setup slack and total negative slack of each clock's endpoints at one corner
-proc flow::report_clock_slack {corner} {
-  puts [format "\n%-10s %12s %12s %10s" clock "WNS (ps)" "TNS (ps)" endpoints]
+# Worst slack and total negative slack of each clock's endpoints at one corner, for setup
+# (max) or hold (min)
+proc flow::report_clock_slack {corner {delay max}} {
+  puts [format "\n%s at %s" [expr {$delay eq "max" ? "Setup" : "Hold"}] $corner]
+  puts [format "%-10s %12s %12s %10s" clock "WNS (ps)" "TNS (ps)" endpoints]
   foreach clock [sta::sort_by_name [sta::all_clocks]] {
     set name [sta::get_name $clock]
     set worst ""
     set total 0.0
     set count 0
-    foreach path [find_timing_paths -path_delay max -to [get_clocks $name] -corner $corner \
+    foreach path [find_timing_paths -path_delay $delay -to [get_clocks $name] -corner $corner \
                     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < $worst} {
@@ -199,6 +201,97 @@ proc flow::report_clock_slack {corner} {
       puts [format "%-10s %12.1f %12.1f %10d" $name $worst $total $count]
     }
   }
+}
+
+# Logic channels of the SRAM row, west to east, as {x0 x1} in um: the gaps between
+# neighbouring macros that are at least SRAM_CHANNEL_MIN wide
+proc flow::sram_channels {{block ""}} {
+  set row {}
+  foreach macro [flow::macros $block] {
+    lappend row [flow::inst_box $macro]
+  }
+  set row [lsort -real -index 0 $row]
+  set channels {}
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    set west [lindex $row [expr {$index - 1}] 2]
+    set east [lindex $row $index 0]
+    if {$east - $west >= $::env(SRAM_CHANNEL_MIN)} {
+      lappend channels [list $west $east]
+    }
+  }
+  return $channels
+}
+
+# The channel that holds the middle of the core, or else the nearest one. The clock
+# trunk rises there from the south edge.
+proc flow::trunk_channel {{block ""}} {
+  lassign [flow::core_box $block] x0 - x1
+  set middle [expr {($x0 + $x1) / 2}]
+  set best ""
+  set best_distance ""
+  foreach channel [flow::sram_channels $block] {
+    lassign $channel west east
+    set distance [expr {$middle < $west ? $west - $middle : ($middle > $east ? $middle - $east : 0.0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $channel
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "the SRAM row has no logic channel"
+  }
+  return $best
+}
+
+# Clock branch of a register or SRAM clock pin (dbITerm): the root gate or bypass mux that
+# its clock passes last, found through the tree's buffers and the enable gates of
+# synthesis. Branches are named after the gate instance (u_gate_s_dp and so on).
+proc flow::clock_branch {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[regexp {^u_clocking\.(u_gate_\w+|u_mux_\w+)} $name -> branch]} {
+      return $branch
+    }
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set input_term [$inst findITerm $input]
+    if {$input_term eq "NULL"} {
+      return ""
+    }
+    set net [$input_term getNet]
+  }
+  return ""
+}
+
+# Insertion delay of every register and SRAM clock pin by branch, at each corner: the mean
+# of early and late arrival, as the port budgets take it (clock_arrival comes from the
+# sign-off helpers that the constraints source)
+proc flow::report_clock_branches {} {
+  set arrivals [dict create]
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set branch [flow::clock_branch $iterm]
+      set kind [expr {[[$iterm getInst] isBlock] ? "sram" : "reg"}]
+      dict for {corner time} $corners {
+        dict lappend arrivals [list $branch $kind $corner] [expr {$time * 1e12}]
+      }
+    }
+  }
+  puts [format "\n%-18s %-5s %-6s %6s %8s %8s %8s %8s" branch sinks corner count "min ps" "mean ps" "max ps" "spread"]
+  foreach key [lsort [dict keys $arrivals]] {
+    set times [dict get $arrivals $key]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "%-18s %-5s %-6s %6d %8.1f %8.1f %8.1f %8.1f" {*}$key [llength $times] $low $mean $high [expr {$high - $low}]]
+  }
+  return $arrivals
 }
 
 # Boxes are {x0 y0 x1 y1} in um
