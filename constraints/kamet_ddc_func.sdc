@@ -83,11 +83,20 @@ set_output_delay {*}$ring_clock -min 9000 [get_ports ring_out_*]
 # Scan chain ports
 # In func the chains carry no data: scan_en is low, so every SI is deselected, and
 # scan_out shows the state of a chain's last flop, which nothing outside reads. The ports
-# are timed on clk_core with half a period outside, so that no path is left open.
-set_input_delay {*}$core_clock -max 470 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 470 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 470 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 470 [get_ports scan_out*]
+# are timed with half a core period outside on the clock of their chain, so that no path
+# is left open and none crosses clocks. Chain 7 holds the ring flops, chains 0 to 6 the
+# core's.
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -max 470 $core_chains
+set_input_delay {*}$core_clock -min 470 $core_chains
+set_input_delay {*}$ring_clock -max 470 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 470 [get_ports {scan_in[7]}]
+
+set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -max 470 $core_chains
+set_output_delay {*}$core_clock -min 470 $core_chains
+set_output_delay {*}$ring_clock -max 470 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 470 [get_ports {scan_out[7]}]
 
 # Scan enable in the flow
 if {$test_inputs_free} {

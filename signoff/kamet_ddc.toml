@@ -64,32 +64,28 @@ workload = "test=$power_run"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.xfer_request"]
-to = ["u_config.u_sync_request"]
 reason = "transfer request, a level held until the core acknowledges it, into a two-flop synchronizer on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.xfer_ack"]
-to = ["u_ring_node.u_sync_ack"]
 reason = "transfer acknowledge, a level held until the request falls, into a two-flop synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.core_ready"]
-to = ["u_ring_node.u_sync_ready"]
-reason = "core ready (core out of reset), a slow level, into a two-flop synchronizer on ring_clk"
+reason = "core ready, a level that rises once the core reset has ended, into a two-flop synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.xfer_write", "u_ring_node.xfer_address", "u_ring_node.xfer_data"]
-gated_by = ["u_config.u_sync_request"]
-reason = "transfer register, loaded before the request rises and held until the acknowledge returns; the core captures it only in the cycle after the synchronized request"
+reason = "transfer register, loaded before the request rises and held until the acknowledge returns; the core takes it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.xfer_read_data"]
-gated_by = ["u_ring_node.u_sync_ack"]
-reason = "read data, held by the core from the acknowledge until the request falls; the ring node captures it only while the synchronized acknowledge is high"
+from = ["u_config.read_coef", "u_config.read_register", "u_gain_engine.coef_read_data"]
+to = ["u_ring_node.read_data"]
+reason = "read data, held by the core from the acknowledge until the request falls; the ring node takes it only while the synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "reset"
