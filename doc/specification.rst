@@ -342,11 +342,11 @@ the hold buffers on their inputs, within the 80 ps skew limit.
 Floorplan
 ---------
 
-The outline follows from the first synthesis at eight bins: 6,463 um² of standard cells
-and six SRAMs of 16.72 by 84 um (8,427 um²) at 53% utilization and 1.4:1 give a core of
-198.29 by 141.48 um inside a 2.16 um margin, so the die is 202.61 by 145.80 um. The
-floorplan script derives these from the synthesized area, so they move only with the
-RTL.
+The outline follows from the synthesis of the frozen RTL: 6,382 um² of standard cells,
+scan flops included, and six SRAMs of 16.72 by 84 um (8,427 um²) at 53% utilization and
+1.4:1 give a core of 197.75 by 141.21 um inside a 2.16 um margin. The die is therefore
+202.068 by 145.530 um (29,407 um²). The floorplan script derives the outline from the
+synthesized area, and the floorplan check holds it to these figures.
 
 The SRAMs stand upright in one row flush with the north edge of the core. Their pins are
 all on one long side on M4, so they are mirrored in pairs that face a logic channel:

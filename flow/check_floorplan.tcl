@@ -30,6 +30,13 @@ flow::judge [expr {abs($aspect - $::env(CORE_ASPECT_TARGET)) <= 0.01}] aspect \
   [format "core %.2f x %.2f um, %.3f to 1, target %.2f" [expr {$core_x1 - $core_x0}] \
     [expr {$core_y1 - $core_y0}] $aspect $::env(CORE_ASPECT_TARGET)]
 
+# The die is frozen with the RTL
+lassign $::env(FROZEN_DIE) frozen_width frozen_height
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+flow::judge [expr {abs($die_width - $frozen_width) < 0.0005 && abs($die_height - $frozen_height) < 0.0005}] \
+  outline [format "die %.3f x %.3f um, frozen %.3f x %.3f" $die_width $die_height $frozen_width $frozen_height]
+
 # SRAM row
 # One row, flush with the north edge of the core and with its west and east ends. Each
 # SRAM stands upright, unrotated or mirrored, and its pin edge faces a channel of at least
