@@ -25,10 +25,10 @@ $(CLOCK_TREE_RUNS): clock-tree-%:
 	  sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_tree.tcl \
 	  | grep -v '^Warning' | tee $(CHECKS_BUILD)/clock_tree_$*.log
 
-# Idle power from sign-off's own power check on the bench's idle run. [vars] power_run
-# in the configuration names the run that [power] workload takes.
+# Idle power from sign-off's own power check on the bench's idle run, in the window that
+# the run prints. The configuration's [vars] name the run and its window figures.
 idle-signoff:
-	signoff run signoff/kamet_ddc.toml --only power -D power_run=idle --out build/signoff/idle -j $(CHECKS_THREADS)
+	signoff run signoff/kamet_ddc.toml --only power -D power_run=idle -D power_from=idle_from_ns -D power_to=idle_to_ns --out build/signoff/idle -j $(CHECKS_THREADS)
 
 idle-power: idle-signoff
 	python3 scripts/idle_power.py $(CHECKS_RUN)/report.json build/signoff/idle/report.json

@@ -1,9 +1,12 @@
 include = "signoff/kamet_ddc.limits.toml"
 design = "design.json"
 
-# the bench run whose activity gives power: workload for sign-off, idle for the idle check
+# The bench run whose activity gives power, and the figures that it prints around its
+# window: workload at full load for sign-off, idle for the idle check.
 [vars]
 power_run = "workload"
+power_from = "load_from_ns"
+power_to = "load_to_ns"
 # the database that layout and logic checks read: 6_final, or 3_place for an early look
 stage = "6_final"
 
@@ -56,6 +59,8 @@ reason = "the flow swaps every flop for its scan twin and stitches eight chains 
 
 [power]
 workload = "test=$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Clock-domain crossings (Interface, Register ring; Specification, Resets)
 # clk_s and clk_q are gated from clk_core and belong to it. ring_clk and clk_core are

@@ -162,6 +162,9 @@
     cycles_per_output = real'(last_compare_cycle - first_compare_cycle) / real'(case_output_index - 1);
     $display("FIGURE core_cycles_per_output %0.3f", cycles_per_output);
     $display("FIGURE latency_samples %0d", latency_samples);
+    // Full load for power lies between the first and the last output of the stream.
+    $display("FIGURE load_from_ns %0.1f", first_compare_time);
+    $display("FIGURE load_to_ns %0.1f", last_compare_time);
     if (cycles_per_output > 2.0)
       fail($sformatf("%0.3f core cycles per output, more than 2", cycles_per_output));
   endtask

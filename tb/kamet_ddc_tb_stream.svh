@@ -135,6 +135,8 @@
   longint latency_samples = -1;
   longint first_compare_cycle = 0;
   longint last_compare_cycle = 0;
+  realtime first_compare_time = 0;
+  realtime last_compare_time = 0;
   int case_checked = 0;
 
   initial begin
@@ -384,6 +386,7 @@
                          latency_samples, LATENCY));
       end
       first_compare_cycle = core_cycle;
+      first_compare_time = $realtime;
     end
     if (case_output_index >= case_output_count)
       return;
@@ -399,6 +402,7 @@
       case_checked++;
     end
     last_compare_cycle = core_cycle;
+    last_compare_time = $realtime;
     case_output_index++;
   endfunction
 

@@ -36,6 +36,89 @@ proc pin_latency {iterm} {
   return [expr {[lindex [dict values [lindex [dict values $times] 0]] 0] * 1e12}]
 }
 
+# Clock pins of one tree net, the tree's dummy loads among them
+proc tree_registers {net} {
+  set found {}
+  foreach tree [tree_nets $net] {
+    foreach iterm [$tree getITerms] {
+      if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Mean insertion delay (ps) of every tree net out of the taps, from one timing update
+proc tree_means {trees} {
+  estimate_parasitics -placement
+  set latency [dict create]
+  dict for {clock pins} [::clock_arrival::latencies {}] {
+    dict for {pin corners} $pins {
+      dict set latency [sta::sta_to_db_pin $pin] [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+  }
+  set means [dict create]
+  dict for {name registers} $trees {
+    set times {}
+    foreach iterm $registers {
+      if {[dict exists $latency $iterm]} {
+        lappend times [dict get $latency $iterm]
+      }
+    }
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# Padding at the taps
+# Every tree out of a tap is padded at its root to the slowest tree of all, in steps of
+# one BUFx4 (about 20 ps at SS), rounded down so that no tree passes the slowest. The
+# ring trees are padded too: in shift both muxes select scan_clk, and the transfer paths
+# from the ring node into the core are then timed for hold on one clock. The second
+# pass, with the pads in place, only adds where the first came up short.
+set block [flow::block]
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set pad_step 19.5
+set pad_count 0
+set trees [dict create]
+foreach entry $::clock_tree_nets {
+  set name [lindex $entry 0]
+  dict set trees $name [tree_registers [$block findNet $name]]
+}
+set means [tree_means $trees]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach pass {1 2} {
+  dict for {name mean} $means {
+    set count [expr {int(floor(($target - $mean) / $pad_step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set net [$block findNet $name]
+      set driver [$net getFirstOutput]
+      set pad [odb::dbInst_create $block $pad_master tap_pad_$pad_count]
+      set link [odb::dbNet_create $block tap_pad_net_$pad_count]
+      $link setSigType CLOCK
+      incr pad_count
+      $driver disconnect
+      $driver connect $link
+      [$pad findITerm A] connect $link
+      [$pad findITerm Y] connect $net
+      lassign [$driver getAvgXY] - x y
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+    }
+    dict set added $pass $name [expr {max($count, 0)}]
+  }
+  set before $means
+  set means [tree_means $trees]
+  dict for {name mean} $means {
+    puts [format "pass %d %-22s %5d registers %6.1f ps, %2d pads, %6.1f ps (target %6.1f)" \
+      $pass $name [llength [dict get $trees $name]] [dict get $before $name] \
+      [dict get $added $pass $name] $mean $target]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Insertion by branch
 # hooks/pre_cts.tcl left only clk_core defined, so every sink is timed from the clk_core
 # pin and the branches compare directly.

@@ -69,6 +69,7 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/hooks/post_place.tcl
 # Clock tree and repair
 # SLVT buffers throughout the tree, the fastest the kit has, for the insertion budget.
 # CTS_ARGS replaces the flow's own tree options, so the ones it needs are repeated here.
+# hooks/pre_cts.tcl adds -clk_nets, one tree for each net out of the clock taps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -root_buf BUFx12_ASAP7_75t_SL

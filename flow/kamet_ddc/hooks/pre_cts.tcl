@@ -31,3 +31,85 @@ foreach clock [sta::all_clocks] {
     delete_generated_clock $clock
   }
 }
+
+# Clock taps
+# Each root gate, each enable gate of synthesis and one buffer for the registers that a
+# gated net drives directly stand together at a tap, and every net out of the tap gets a
+# tree of its own (-clk_nets). Left to itself, the builder put a tree level above each
+# gate and then padded every branch to the deepest of those stacks. clock.tcl pads the
+# shallow trees at the tap once they stand.
+set ::tap_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set ::clock_tree_nets {}
+
+proc gather_at_tap {net x y root} {
+  set block [ord::get_db_block]
+  set registers {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $gates] == 0} {
+    lappend ::clock_tree_nets [list [$net getName] $root]
+    return
+  }
+  foreach gate $gates {
+    $gate setLocation [flow::to_dbu $x] [flow::to_dbu $y]
+    $gate setPlacementStatus PLACED
+    gather_at_tap [[$gate findITerm GCLK] getNet] $x $y $root
+  }
+  if {[llength $registers] > 0} {
+    set name [$net getName]
+    set buffer [odb::dbInst_create $block $::tap_buffer tap_$name]
+    set tree [odb::dbNet_create $block ${name}_registers]
+    $tree setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tree
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $tree
+    }
+    $buffer setLocation [flow::to_dbu $x] [flow::to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend ::clock_tree_nets [list [$tree getName] $root]
+  }
+}
+
+# The clk_core tap stands at the mouth of the trunk channel, just below the SRAM row.
+lassign [flow::trunk_channel] trunk_west trunk_east
+set row_bottom [lindex [flow::core_box] 3]
+foreach macro [flow::macros] {
+  set row_bottom [expr {min($row_bottom, [lindex [flow::inst_box $macro] 1])}]
+}
+set core_mux [lindex [flow::find_insts u_clocking.u_mux_core.*] 0]
+gather_at_tap [[$core_mux findITerm Y] getNet] [expr {($trunk_west + $trunk_east) / 2}] \
+  [expr {$row_bottom - $::env(SRAM_HALO) - 3}] clk_core
+
+# The ring_clk tap stands at the middle of the ring node's registers.
+set ring_mux [lindex [flow::find_insts u_clocking.u_mux_ring.*] 0]
+set ring_root [[$ring_mux findITerm Y] getNet]
+set xs {}
+set ys {}
+foreach iterm [$ring_root getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs [flow::to_um $x]
+    lappend ys [flow::to_um $y]
+  }
+}
+gather_at_tap $ring_root [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] ring_clk
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set tree_names [lmap entry $::clock_tree_nets {lindex $entry 0}]
+puts "Clock trees from the taps: [join $tree_names {, }]"
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_names}"
