@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is the worst at SS for setup and at
+FF for hold, in ps. Cells count taps and the six SRAMs (seven at ten bins). Records with
+the tool's own lines are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - setup WNS / TNS (clk_core)
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - outcome
+   * - ten-bin trial (``trial_10_bins.rst``)
+     - 5554710
+     - detailed placement
+     - −117.2 / −13,681.6
+     - not run
+     - not run
+     - not run
+     - 62,265
+     - ``NUM_BINS = 8``; MAC stage 1 split 5/5/4; ``clk_s`` copy of the scale
+   * - first pass at eight bins (``first_pass_8_bins.rst``)
+     - 77ed20d
+     - detailed placement
+     - +28.3 / 0
+     - not run
+     - not run
+     - not run
+     - 48,788
+     - placement within the period; flow continued
+   * - first pass at eight bins
+     - 77ed20d
+     - global route
+     - +0.2 / 0
+     - +19.6 (``clk_core``, after hold repair)
+     - 0
+     - not run
+     - 58,652
+     - detailed routing started
+   * - first pass at eight bins
+     - 77ed20d, sign-off e2b4331
+     - detailed route and sign-off
+     - +5.9 / 0 (``func``)
+     - +0.8 (``func``), −198.8 (``shift``)
+     - 0
+     - 0
+     - 58,652 placed, 137,264 with fill
+     - 26 checks passed; ``slack`` (shift hold), ``clocks`` (one TT slew) and ``record``
+       failed; clock taps and power window followed
+
+The eight-bin placement that came before the first pass, with ABC's speed script, missed
+``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its
+own. The area script with a 750 ps target (``flow/kamet_ddc/config.mk``) replaced it.
