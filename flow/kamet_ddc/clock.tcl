@@ -82,8 +82,7 @@ set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set pad_step 19.5
 set pad_count 0
 set trees [dict create]
-foreach entry $::clock_tree_nets {
-  set name [lindex $entry 0]
+foreach name $::clock_tree_nets {
   dict set trees $name [tree_registers [$block findNet $name]]
 }
 set means [tree_means $trees]
@@ -91,8 +90,8 @@ set target [tcl::mathfunc::max {*}[dict values $means]]
 foreach pass {1 2} {
   dict for {name mean} $means {
     set count [expr {int(floor(($target - $mean) / $pad_step))}]
+    set net [$block findNet $name]
     for {set index 0} {$index < $count} {incr index} {
-      set net [$block findNet $name]
       set driver [$net getFirstOutput]
       set pad [odb::dbInst_create $block $pad_master tap_pad_$pad_count]
       set link [odb::dbNet_create $block tap_pad_net_$pad_count]

@@ -41,7 +41,7 @@ foreach clock [sta::all_clocks] {
 set ::tap_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set ::clock_tree_nets {}
 
-proc gather_at_tap {net x y root} {
+proc gather_at_tap {net x y} {
   set block [ord::get_db_block]
   set registers {}
   set gates {}
@@ -57,13 +57,13 @@ proc gather_at_tap {net x y root} {
     }
   }
   if {[llength $gates] == 0} {
-    lappend ::clock_tree_nets [list [$net getName] $root]
+    lappend ::clock_tree_nets [$net getName]
     return
   }
   foreach gate $gates {
     $gate setLocation [flow::to_dbu $x] [flow::to_dbu $y]
     $gate setPlacementStatus PLACED
-    gather_at_tap [[$gate findITerm GCLK] getNet] $x $y $root
+    gather_at_tap [[$gate findITerm GCLK] getNet] $x $y
   }
   if {[llength $registers] > 0} {
     set name [$net getName]
@@ -78,7 +78,7 @@ proc gather_at_tap {net x y root} {
     }
     $buffer setLocation [flow::to_dbu $x] [flow::to_dbu $y]
     $buffer setPlacementStatus PLACED
-    lappend ::clock_tree_nets [list [$tree getName] $root]
+    lappend ::clock_tree_nets [$tree getName]
   }
 }
 
@@ -90,7 +90,7 @@ foreach macro [flow::macros] {
 }
 set core_mux [lindex [flow::find_insts u_clocking.u_mux_core.*] 0]
 gather_at_tap [[$core_mux findITerm Y] getNet] [expr {($trunk_west + $trunk_east) / 2}] \
-  [expr {$row_bottom - $::env(SRAM_HALO) - 3}] clk_core
+  [expr {$row_bottom - $::env(SRAM_HALO) - 3}]
 
 # The ring_clk tap stands at the middle of the ring node's registers.
 set ring_mux [lindex [flow::find_insts u_clocking.u_mux_ring.*] 0]
@@ -105,11 +105,10 @@ foreach iterm [$ring_root getITerms] {
   }
 }
 gather_at_tap $ring_root [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] ring_clk
+  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-set tree_names [lmap entry $::clock_tree_nets {lindex $entry 0}]
-puts "Clock trees from the taps: [join $tree_names {, }]"
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_names}"
+puts "Clock trees from the taps: [join $::clock_tree_nets {, }]"
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tree_nets}"
