@@ -55,6 +55,17 @@ the tool's own lines are in this folder.
      - 26 checks passed; ``slack`` (shift hold), ``clocks`` (one TT slew) and ``record``
        failed; clock taps and power window followed
 
+   * - clock taps (``tap_tree.rst``)
+     - b50938b
+     - global route
+     - +0.1 / 0
+     - +19.3 (``clk_q``, after hold repair)
+     - 0
+     - not run
+     - 59,047
+     - register insertion 286 to 362 ps at SS, ring padded to the core target; not
+       signed off
+
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its
 own. The area script with a 750 ps target (``flow/kamet_ddc/config.mk``) replaced it.

@@ -66,7 +66,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - Shift hold from the ring node into the core. The clock taps of commit b50938b pad the
   ring trees to the core's target (the tree step reads ring 323 to 349 ps, core 286 to
-  362 ps at SS), but that tree has not yet been through routing and sign-off.
+  362 ps at SS, `runs/tap_tree.rst`), but that tree has not yet been through sign-off.
 - Insertion delay and skew. The same tap tree brings every branch under its insertion
   budget and the skew to 56 ps at SS at the tree step; FF and the routed figures are not
   measured yet.
