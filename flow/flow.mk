@@ -11,7 +11,9 @@ FLOW_CPUS ?= 7-14
 # file overwrites this variable, so it is passed on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
-ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The ORFS makefile is not safe in parallel, and a parallel top-level make (make ci runs
+# -j2) would pass its job slots down, so ORFS always runs one job at a time.
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(FLOW_BLOCK)/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
