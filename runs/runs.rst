@@ -57,11 +57,11 @@ the tool's own lines are in this folder.
 
    * - clock taps (``tap_tree.rst``)
      - b50938b
-     - global route
-     - +0.1 / 0
+     - detailed route
+     - +0.1 / 0 (global route)
      - +19.3 (``clk_q``, after hold repair)
      - 0
-     - not run
+     - 0
      - 59,047
      - register insertion 286 to 362 ps at SS, ring padded to the core target; not
        signed off

@@ -2,8 +2,8 @@ Clock taps on the first placement
 =================================
 
 The second pass took the placement of the first pass (``first_pass_8_bins.rst``) through
-the clock tree of commit b50938b, hold repair, global routing and detailed routing, on 8
-threads. It was run to judge the tree and is not signed off.
+the clock tree of commit b50938b, hold repair, global routing, detailed routing, fill and
+GDS, on 8 threads. It was run to judge the tree and is not signed off.
 
 Cause and fix
 -------------
@@ -83,9 +83,13 @@ Hold at FF before repair and setup at SS after global routing (no overflow):
    clk_s               4.1          0.0       7653
    ring_clk           84.5          0.0       1116
 
+Detailed routing took 31.5 minutes and ended with an empty violation report, no antenna
+violation and 233,394 um of wire. The final report's static drop was 0.44%. The layout
+picture in this folder is drawn from this run's GDS.
+
 Not checked
 -----------
 
 The tree was not measured at FF, nor with extracted parasitics, and the sign-off run and
-the project's clock-tree check were not run on it. The insertion and skew figures above
+the project's clock-tree check were not run on the routed database. The insertion and skew figures above
 come from the flow's own placement-parasitic estimate.

@@ -7,10 +7,11 @@ engine interpolates from a host-loaded fading sequence. One 16-bit complex outpu
 per input, 14 sample periods later. The block is hardened flat in ASAP7 at 1.0625 GHz with
 six SRAMs, and is configured over a register ring on its own clock.
 
-![Routed layout of the first full pass](runs/layout.png)
+![Routed layout with the clock taps](runs/layout.png)
 
 The picture shows M2 (blue), M3 (red), M4 (green) and the M7 supply straps (grey) of the
-first full pass: the six SRAMs stand in the north row with their pins facing three logic
+routed run with the clock taps (`runs/tap_tree.rst`), on the placement of the first full
+pass: the six SRAMs stand in the north row with their pins facing three logic
 channels, and the south band holds the datapath. It is drawn by
 `scripts/layout_picture.py` from the final GDS.
 
@@ -66,7 +67,8 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - Shift hold from the ring node into the core. The clock taps of commit b50938b pad the
   ring trees to the core's target (the tree step reads ring 323 to 349 ps, core 286 to
-  362 ps at SS, `runs/tap_tree.rst`), but that tree has not yet been through sign-off.
+  362 ps at SS, `runs/tap_tree.rst`), and it routed with no DRC violation, but it has not
+  yet been through sign-off.
 - Insertion delay and skew. The same tap tree brings every branch under its insertion
   budget and the skew to 56 ps at SS at the tree step; FF and the routed figures are not
   measured yet.
