@@ -27,6 +27,34 @@ opt -purge
 # Latches
 techmap -map $::env(LATCH_MAP_FILE)
 
+# Configuration registers
+# Their synchronous reset takes priority over the write enable, and clockgate leaves such
+# flops alone, so they sat on the free-running root clock. The reset is folded into the data
+# and the enable, so that each register gets a gate that opens on a write or a reset. The
+# new flops keep the register names that the first renaming gave.
+yosys cd $::env(DESIGN_NAME)
+set config_flops [tee -q -s result.string select -list n:u_config.* t:\$_SDFFE_* %i]
+set index 0
+foreach flop $config_flops {
+  setattr -set ddc_config_flop [incr index] [lindex [split $flop /] end]
+}
+dffunmap -srst-only a:ddc_config_flop
+opt_dff -nosdff a:ddc_config_flop
+opt_merge
+opt_clean
+set index 0
+foreach flop $config_flops {
+  set now [tee -q -s result.string select -list a:ddc_config_flop=[incr index] t:\$_DFFE_PP_ %i]
+  if {[llength $now] != 1} {
+    error "configuration flop $flop: [llength $now] enable flops after folding its reset"
+  }
+  set name [regsub {\$_[A-Z0-9_]+_$} [lindex [split $flop /] end] {}]
+  yosys rename [lindex [split [lindex $now 0] /] end] "$name\$_DFFE_PP_"
+}
+setattr -unset ddc_config_flop
+yosys cd
+log "folded the reset into the enable of [llength $config_flops] configuration flops"
+
 # Clock gates
 # Every group of at least CLOCK_GATE_MIN_FLOPS enable registers on one clock and enable
 # gets an integrated clock gate. Its test enable is scan_en, as for the root gates, so
