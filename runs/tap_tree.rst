@@ -87,9 +87,45 @@ Detailed routing took 31.5 minutes and ended with an empty violation report, no 
 violation and 233,394 um of wire. The final report's static drop was 0.44%. The layout
 picture in this folder is drawn from this run's GDS.
 
-Not checked
------------
+Sign-off of the routed run
+--------------------------
 
-The tree was not measured at FF, nor with extracted parasitics, and the sign-off run and
-the project's clock-tree check were not run on the routed database. The insertion and skew figures above
-come from the flow's own placement-parasitic estimate.
+``signoff run signoff/kamet_ddc.toml`` on this run's final database (configuration of
+c8b09ac), ``SIGNOFF FAIL``: 26 checks passed; slack failed, clocks and record stayed open.
+The tool's lines:
+
+.. code-block:: text
+
+   pass  setup/func/SS    0.019904 ns, u_config.bin_delay[31]$_SDFFE_PP0P_/QN to g_lane[1].u_bank.sample_odd[7]$_SDFF_PN0_/D
+   pass  hold/func/SS     0.016581 ns
+   pass  hold/func/TT     0.012407 ns
+   fail  hold/func/FF     -0.002948 ns, g_lane[0].u_bank.sram_address[2]$_DFF_P_/QN to g_lane[0].u_bank.u_sram.u_macro/addr_in[2]; 2 of 12789 endpoints miss
+   pass  hold/shift/SS    0.011301 ns
+   fail  hold/shift/TT    -0.00011 ns, u_ring_node.xfer_address[11]$_DFFE_PP_/QN to u_config.access_address[11]$_DFFE_PP_/D; 1 of 12958 endpoints miss
+   fail  hold/shift/FF    -0.010358 ns, same path; 21 of 12958 endpoints miss, by 0.1619 ns in all
+   fail  slew/func/TT     101.96 ps (at most 60), g_lane[0].u_bank.sram_address[1]$_DFF_P_/CLK; 1 of 6109 pins over
+   pass  port_skew/func/SS/clk_s  0.035442 ns (at most 0.09412)
+   figures: power_mw=44.535 setup_slack_ns=0.019904 hold_slack_ns=-0.010358 cell_area_um2=7192.5 wire_length_um=2.3339e+05
+
+Against the first pass, the shift hold miss fell from -198.8 ps (750 endpoints) to
+-10.4 ps (21): padding the ring trees to the core's target took most of it. What is left:
+
+* Shift hold: the ring node's transfer registers into the core at FF and TT. The flow
+  repaired hold in func only, whose constraints have no scan_clk and cut the ring-to-core
+  paths for hold.
+* Func hold at FF: two SRAM address inputs of lane 0, 3 ps short. The SRAM's clock pin hung
+  on an upper tree net 92 um away, and its wire took 71 ps at FF.
+* Clock slew: the same SRAM's address register hung alone on an upper tree net 52 um from
+  its driver. 100 clock pins stood more than 30 um from their net's driver, 83 of them 40
+  to 145 um, among them 17 enable gates that the legalizer had spread up to 130 um from
+  the tap.
+
+These led to the next flow changes: a shift-mode hold repair before routing, a buffer
+beside each SRAM clock pin and beside every clock pin far from its driver, and a box kept
+free at the tap during global placement.
+
+A hold repair on the routed database (extraction, ``repair_timing -hold``, incremental
+global route, detailed route) was tried on this run. Its extraction matched sign-off's
+(-10.358 ps at the same endpoint), but the detailed router read the guides of every net,
+spent 12 minutes on pin access and stood at over a million violations at 80% of its first
+pass; it was stopped, and hold is repaired before routing instead.
