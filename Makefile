@@ -45,10 +45,15 @@ ci-flow:
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-# every level from a clean checkout to GDS, then the sign-off and the project's own checks
+# every level from a clean checkout to GDS, then the sign-off and the project's own checks;
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# The own checks run whatever the verdict, and the target fails if either failed.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES)
-	$(MAKE) checks
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(SIGNOFF_OUT)

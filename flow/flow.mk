@@ -35,12 +35,18 @@ place:
 
 # Clock tree and setup repair with the slow corner alone, then hold repair with the fast
 # corner alone. With both loaded, OpenSTA gives a divided clock the other corner's source
-# latency, and the repairs would chase misses that sign-off does not see.
+# latency, and the repairs would chase misses that sign-off does not see. Hold is repaired
+# in func with the flow's constraints, then in shift with sign-off's: the flow's own SDC
+# has no scan_clk, and in shift the ring node's transfer registers feed the core on one
+# clock.
+HOLD_RUN = $(ORFS) CORNERS=fast RUN_SCRIPT=$(FLOW_ROOT)/flow/$(FLOW_BLOCK)/hold.tcl run
 cts: place
 	$(ORFS) CORNERS=slow cts
-	if [ ! $(FLOW_RESULTS)/4_2_hold.odb -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
-	  $(ORFS) CORNERS=fast run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(FLOW_BLOCK)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold && \
-	  cp $(FLOW_RESULTS)/4_2_hold.odb $(FLOW_RESULTS)/4_cts.odb; \
+	if [ ! $(FLOW_RESULTS)/4_3_hold_shift.odb -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	  $(HOLD_RUN) HOLD_MODE=func HOLD_INPUT=4_1_cts HOLD_OUTPUT=4_2_hold RUN_LOG_NAME_STEM=4_2_hold && \
+	  $(HOLD_RUN) HOLD_MODE=shift HOLD_INPUT=4_2_hold HOLD_OUTPUT=4_3_hold_shift \
+	    RUN_LOG_NAME_STEM=4_3_hold_shift && \
+	  cp $(FLOW_RESULTS)/4_3_hold_shift.odb $(FLOW_RESULTS)/4_cts.odb; \
 	fi
 
 # Global route stops on overflow, or on a setup miss beyond GRT_SETUP_LIMIT (hooks/post_grt.tcl).

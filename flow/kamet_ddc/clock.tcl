@@ -71,6 +71,74 @@ proc tree_means {trees} {
   return $means
 }
 
+# Far clock pins
+# A register or gate that stands far from the rest of its tree hangs on whichever tree net
+# was nearest. In the first full run with clock taps, 100 clock pins stood more than 30 um
+# from their net's driver, up to 145 um, and one reached 102 ps of clock slew at TT. Every clock pin more
+# than CLOCK_FAR_PIN um from its driver gets a buffer beside it, shared with the far pins
+# of the same net within half that distance of the first.
+set block [flow::block]
+set far_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set far_limit [flow::to_dbu $::env(CLOCK_FAR_PIN)]
+set far_count 0
+set far_pins 0
+foreach root $::clock_tree_nets {
+  foreach net [tree_nets [$block findNet $root]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [string match BUF* [$master getName]] ||
+          [string match *INV* [$master getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] - first_x first_y
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry - x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $far_limit / 2} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set buffer [odb::dbInst_create $block $far_master clock_far_$far_count]
+      set link [odb::dbNet_create $block clock_far_net_$far_count]
+      $link setSigType CLOCK
+      incr far_count
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $link
+      set xs {}
+      set ys {}
+      foreach entry $group {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $link
+        lappend xs $x
+        lappend ys $y
+        incr far_pins
+      }
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+puts "Far clock pins: $far_pins pins more than $::env(CLOCK_FAR_PIN) um from their driver,\
+  behind $far_count buffers"
+
 # Padding at the taps
 # Every tree out of a tap is padded at its root to the slowest tree of all, in steps of
 # one BUFx4 (about 20 ps at SS), rounded down so that no tree passes the slowest. The
@@ -131,42 +199,73 @@ dict for {key times} $arrivals {
 }
 
 # SRAM clock pins
-# Each SRAM goes back on its own branch, on the tree net that clocks it closest to
-# SRAM_CLOCK_ADVANCE ps before the branch's registers, which cuts the hold buffers on
-# its inputs. The 16 tree nets whose drivers stand nearest to its clock pin are tried.
+# Each SRAM goes back on its own branch through a buffer of its own, driven from the tree
+# net that clocks the pin closest to SRAM_CLOCK_ADVANCE ps before the branch's registers,
+# which cuts the hold buffers on its inputs. That net is an upper level of the tree, in the
+# trunk channel up to 140 um away. Hung on it directly, the pin's wire loaded its other
+# sinks (one register reached 102 ps of clock slew at TT), so the buffer stands beside the
+# net's driver and takes the long wire alone. Every tree net of the branch is a
+# candidate: its driver's arrival plus what the buffer and wire added on the nearest net
+# estimates the pin's, and the 8 best estimates are tried. Trying only the 16 nearest
+# nets missed the target by up to 70 ps.
+# Connects an SRAM's clock buffer to a tree net and stands it beside the net's driver
+proc hang_sram_buffer {buffer net} {
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] - x y
+  [$buffer findITerm A] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set block [flow::block]
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_index 0
 foreach entry $::sram_clock_nets {
   lassign $entry name net_name
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
   lassign [$pin getAvgXY] - pin_x pin_y
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
+  set sram_net [odb::dbNet_create $block sram_clock_net_$sram_index]
+  $sram_net setSigType CLOCK
+  incr sram_index
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  set input [$buffer findITerm A]
   set candidates {}
   foreach net [tree_nets [$block findNet $net_name]] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [string match sram_clock_buffer_* [[$driver getInst] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] - x y
-    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net [pin_latency $driver]]
   }
   if {[llength $candidates] == 0} {
     error "no tree net of $net_name for $name"
   }
-  $pin connect [lindex [lsort -real -index 0 $candidates] 0 1]
+  set candidates [lsort -real -index 0 $candidates]
+  lassign [lindex $candidates 0] - nearest nearest_driver
+  hang_sram_buffer $buffer $nearest
   set target [expr {[dict get $branch_mean [flow::clock_branch $pin]] - $::env(SRAM_CLOCK_ADVANCE)}]
-  $pin disconnect
+  set added [expr {[pin_latency $pin] - $nearest_driver}]
+  $input disconnect
+  set ranked [lsort -real -index 0 [lmap candidate $candidates {
+    list [expr {abs([lindex $candidate 2] + $added - $target)}] {*}[lrange $candidate 0 1]
+  }]]
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
-    lassign $candidate distance net
-    $pin connect $net
+  foreach candidate [lrange $ranked 0 7] {
+    lassign $candidate - distance net
+    hang_sram_buffer $buffer $net
     set latency [pin_latency $pin]
     if {$best eq "" || abs($latency - $target) < abs([lindex $best 0] - $target)} {
       set best [list $latency $net $distance]
     }
-    $pin disconnect
+    $input disconnect
   }
   lassign $best latency net distance
-  $pin connect $net
+  hang_sram_buffer $buffer $net
   puts [format "%-36s on %-32s %5.1f um, %6.1f ps (target %6.1f)" $name [$net getName] \
     [flow::to_um $distance] $latency $target]
 }

@@ -64,6 +64,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/hooks/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/hooks/post_global_place.tcl
+# Width and height (um) of the box that placement keeps free at the clk_core tap
+export CLOCK_TAP_BOX = 14 8
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/hooks/post_place.tcl
 
 # Clock tree and repair
@@ -77,6 +81,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_ADVANCE = 30
+# A clock pin further than this (um) from its tree net's driver gets a buffer beside it (clock.tcl)
+export CLOCK_FAR_PIN = 30
 # Hold is repaired 20 ps past zero at the fast corner with placement parasitics. At 10 ps,
 # routing and the slow-corner repairs after it left misses of 4 ps.
 export HOLD_SLACK_MARGIN = 20

@@ -243,6 +243,42 @@ proc flow::trunk_channel {{block ""}} {
   return $best
 }
 
+# The clk_core tap, {x y} in um: the middle of the trunk channel's mouth, just below the
+# SRAM row and its halo
+proc flow::core_tap {{block ""}} {
+  lassign [flow::trunk_channel $block] west east
+  set row_bottom [lindex [flow::core_box $block] 3]
+  foreach macro [flow::macros $block] {
+    set row_bottom [expr {min($row_bottom, [lindex [flow::inst_box $macro] 1])}]
+  }
+  return [list [expr {($west + $east) / 2}] [expr {$row_bottom - $::env(SRAM_HALO) - 3}]]
+}
+
+# The box that placement keeps free at the clk_core tap, {x0 y0 x1 y1} in um, from
+# CLOCK_TAP_BOX (width and height): centred across the tap, its top 2 um above it
+proc flow::core_tap_box {{block ""}} {
+  lassign [flow::core_tap $block] x y
+  lassign $::env(CLOCK_TAP_BOX) width height
+  return [list [expr {$x - $width / 2.0}] [expr {$y + 2 - $height}] [expr {$x + $width / 2.0}] \
+    [expr {$y + 2}]]
+}
+
+# Removes the placement blockage over the clock tap box; exactly one must stand there
+proc flow::open_tap_box {{block ""}} {
+  set tap_box [lmap value [flow::core_tap_box $block] {flow::to_dbu $value}]
+  set opened 0
+  foreach blockage [[flow::block $block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $tap_box} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+    }
+  }
+  if {$opened != 1} {
+    error "expected one placement blockage over the clock tap box, found $opened"
+  }
+}
+
 # Clock branch of a register or SRAM clock pin (dbITerm): the root gate or bypass mux that
 # its clock passes last, found through the tree's buffers and the enable gates of
 # synthesis. Branches are named after the gate instance (u_gate_s_dp and so on).

@@ -82,15 +82,10 @@ proc gather_at_tap {net x y} {
   }
 }
 
-# The clk_core tap stands at the mouth of the trunk channel, just below the SRAM row.
-lassign [flow::trunk_channel] trunk_west trunk_east
-set row_bottom [lindex [flow::core_box] 3]
-foreach macro [flow::macros] {
-  set row_bottom [expr {min($row_bottom, [lindex [flow::inst_box $macro] 1])}]
-}
+# The clk_core tap stands at the mouth of the trunk channel, just below the SRAM row, where
+# global placement left a box free (hooks/pre_place.tcl).
 set core_mux [lindex [flow::find_insts u_clocking.u_mux_core.*] 0]
-gather_at_tap [[$core_mux findITerm Y] getNet] [expr {($trunk_west + $trunk_east) / 2}] \
-  [expr {$row_bottom - $::env(SRAM_HALO) - 3}]
+gather_at_tap [[$core_mux findITerm Y] getNet] {*}[flow::core_tap]
 
 # The ring_clk tap stands at the middle of the ring node's registers.
 set ring_mux [lindex [flow::find_insts u_clocking.u_mux_ring.*] 0]
