@@ -30,7 +30,10 @@ switch $::env(HOLD_MODE) {
 estimate_parasitics -placement
 flow::report_clock_slack fast min
 
-repair_timing_helper -hold
+# The repair stops with an error once its buffers reach a share of the cells (20% by
+# default). A trial tree with late SRAM clocks needed 9,929 hold buffers in func, 20% of
+# the cells, and stopped there; the limit is raised to 30%.
+repair_timing_helper -hold -max_buffer_percent 30
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
