@@ -43,8 +43,9 @@ export POST_SYNTH_TCL = $(BLOCK_DIR)/hooks/post_synth.tcl
 export CORE_UTILIZATION_TARGET = 0.53
 export CORE_ASPECT_TARGET = 1.4
 export CORE_MARGIN_TARGET = 2.16
-# Die outline (um) fixed at RTL freeze. outline.tcl still derives it from the synthesized
-# area, and the floorplan check fails if the two part.
+# Die outline (um) fixed at RTL freeze. outline.tcl builds the core inside it and reports
+# the outline that the synthesized area alone would give; the floorplan check holds the
+# database to it and the utilization to its target.
 export FROZEN_DIE = 202.068 145.530
 export SRAM_CHANNEL_MIN = 14
 export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/hooks/outline.tcl
