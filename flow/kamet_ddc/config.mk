@@ -87,6 +87,9 @@ export CLOCK_FAR_PIN = 30
 # Hold is repaired 20 ps past zero at the fast corner with placement parasitics. At 10 ps,
 # routing and the slow-corner repairs after it left misses of 4 ps.
 export HOLD_SLACK_MARGIN = 20
+# Slew repair works to 85% of the Liberty limit. At the full limit, the routed scan-enable
+# nets of a full run reached 331 ps at SS and 336 ps at FF against 320 ps at 23 pins.
+export SLEW_MARGIN = 15
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/hooks/post_grt.tcl
