@@ -65,6 +65,36 @@ the tool's own lines are in this folder.
      - 59,047
      - register insertion 286 to 362 ps at SS, ring padded to the core target; not
        signed off
+   * - clock taps, sign-off (``tap_tree.rst``)
+     - b50938b, sign-off c8b09ac
+     - sign-off
+     - +19.9 / 0 (``func``)
+     - −2.9 (``func``), −10.4 (``shift``)
+     - 0
+     - 0
+     - 59,047
+     - shift hold and one TT clock slew left; shift hold repair, SRAM and far-pin clock
+       buffers and the tap box followed
+   * - gated configuration registers, first attempt
+     - b36b68c
+     - global route
+     - +0.2 / 0
+     - +11.9 (``clk_s``, after repair in func); 10,134 buffers in func, 405 in shift
+     - 0
+     - not run
+     - not counted
+     - stopped: the area-derived outline had shrunk to 201.096 x 144.720 um; the core
+       now stands inside the frozen die (0f6f6a3)
+   * - full run from a clean checkout (``full_run_0f6f6a3.rst``)
+     - 0f6f6a3
+     - ``make signoff``: GDS, sign-off, own checks
+     - +22.3 / 0 (``func``)
+     - +8.8 (``func``), +5.1 (``shift``)
+     - 0
+     - 0
+     - 60,359
+     - timing met in both modes at SS, TT and FF; data slew over at up to 23
+       scan-enable pins; ``clk_s`` skew 91.5 ps; idle power 8.5%
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its
