@@ -95,6 +95,16 @@ the tool's own lines are in this folder.
      - 60,359
      - timing met in both modes at SS, TT and FF; data slew over at up to 23
        scan-enable pins; ``clk_s`` skew 91.5 ps; idle power 8.5%
+   * - full run with slew margin (``full_run_9d5965d.rst``)
+     - 9d5965d
+     - ``make signoff``: GDS, sign-off, own checks
+     - +14.2 / 0 (``func``)
+     - +1.1 (``func`` and ``shift``)
+     - 0
+     - 0
+     - 60,810
+     - SIGNOFF PASS; own ``clock-tree`` check failed on ``clk_s`` skew, 117.4 ps, set
+       by the SRAM clock pins
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its

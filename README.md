@@ -10,45 +10,47 @@ six SRAMs, and is configured over a register ring on its own clock.
 ![Routed layout of the full run](runs/layout.png)
 
 The picture shows M2 (blue), M3 (red), M4 (green) and the M7 supply straps (grey) of the
-full run of commit 0f6f6a3 (`runs/full_run_0f6f6a3.rst`): the six SRAMs stand in the
+full run of commit 9d5965d (`runs/full_run_9d5965d.rst`): the six SRAMs stand in the
 north row with their pins facing three logic channels, and the south band holds the
 datapath. It is drawn by `scripts/layout_picture.py` from that run's final GDS.
 
 ## Targets and results
 
-Figures come from the full run of commit 0f6f6a3: `make signoff` in a fresh clone with an
+Figures come from the full run of commit 9d5965d: `make signoff` in a fresh clone with an
 empty build folder, which built synthesis to GDS, ran `signoff run
-signoff/kamet_ddc.toml` and then `make checks`, in 1 h 39 min. The record is
-`runs/full_run_0f6f6a3.rst`, and `runs/signoff.csv` holds its sign-off figures
-(written by `signoff run ... --record`).
+signoff/kamet_ddc.toml` and then `make checks`, in 1 h 29 min. The record is
+`runs/full_run_9d5965d.rst`, and `runs/signoff.csv` holds its sign-off figures
+(written by `signoff run ... --record`). The run before it, of commit 0f6f6a3, is in
+`runs/full_run_0f6f6a3.rst`.
 
 | target | limit | result | status |
 | --- | --- | --- | --- |
-| core clock, setup in `func` at SS / TT / FF | 941.2 ps period | +22.3 / +286.7 / +335.7 ps | met |
-| hold in `func`, SS / TT / FF | 0 | +18.5 / +14.1 / +8.8 ps | met |
-| hold in `shift`, SS / TT / FF | 0 | +18.5 / +14.1 / +5.1 ps | met |
+| core clock, setup in `func` at SS / TT / FF | 941.2 ps period | +14.2 / +284.2 / +329.5 ps | met |
+| hold in `func`, SS / TT / FF | 0 | +18.8 / +10.6 / +1.1 ps | met |
+| hold in `shift`, SS / TT / FF | 0 | +18.8 / +10.6 / +1.1 ps | met |
 | throughput (bench `workload`) | 2.0 core cycles an output | 2.0 | met |
 | latency (bench `workload`) | 18 samples (16 budgeted) | 14 | met |
-| placed cells | about 48,000 | 47,912 with taps at placement (45,149 from synthesis); 60,359 after the tree and hold repair | met at placement |
+| placed cells | about 48,000 | 47,914 with taps at placement (45,149 from synthesis); 60,810 after the tree and hold repair | met at placement |
 | starting utilization, aspect | 53%, 1.4:1 | 52.5% at the frozen outline (53.1% for the outline the area alone gives), 1.400 | met |
 | die | frozen | 202.068 x 145.530 um, `die_area_um2` 29,407 | met |
-| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 345.0 ps, 369.6 ps | met |
-| skew within a domain and at crossings, SS and FF | 80 ps | `clk_s` 91.5 ps (SS), 86.8 ps (FF); others at most 78.0; crossings at most 54.4 | open |
-| clock slew (sign-off `clocks`) | 60 ps | 41.3 ps at TT | met |
-| data slew (sign-off `electrical`) | 320 ps | 336 ps at FF at scan-enable pins, 23 pins | open |
-| SLVT share | 32% of cells | 10.5% | met |
-| idle power against full load | 15% | 8.5% (standard cells, windowed) | met |
-| static IR drop | 2% | 0.38% VDD, 0.41% VSS | met |
+| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 328.1 ps, 382.3 ps | met |
+| skew within a domain and at crossings, SS and FF | 80 ps | `clk_s` 117.4 ps (SS), 112.9 ps (FF); others at most 77.8; crossings at most 52.2 | open |
+| clock slew (sign-off `clocks`) | 60 ps | 31.8 ps at TT | met |
+| data slew (sign-off `electrical`) | 320 ps | 255.3 ps | met |
+| SLVT share | 32% of cells | 10.4% | met |
+| idle power against full load | 15% | 8.4% (standard cells, windowed) | met |
+| static IR drop | 2% | 0.39% VDD, 0.39% VSS | met |
 | routing, DRC, LVS, antenna | clean | 0 overflow, 0 DRC, LVS and deck clean | met |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | met |
 | mutants | 85% all, 70% control | 29 of 30, 20 of 20 | met |
 | scan shift, every chain | no wrong bit | 2,915 bits through 8 chains, 0 wrong | met |
 | four-state reset simulation | no unknown control output | 0 of 1,112 samples | met |
 
-The verdict of that run was SIGNOFF FAIL: 25 checks passed; `electrical` failed on the
-data slew above, and `slack`, `clocks` and `record` failed only on pending rows under
-which nothing failed any more, which were then removed. The own `clock-tree` check failed
-on the `clk_s` skew. The design is not signed off.
+The verdict of that run's sign-off was SIGNOFF PASS: 28 checks passed, and `frozen`,
+`antenna`, `rebuilt`, `levels`, `faults` and `record` had nothing to judge (`record`
+wrote the figures that later runs are compared with). The project's own `clock-tree`
+check failed on the `clk_s` skew, so `make signoff` ended with an error: the skew target
+of the specification is not met.
 
 ## Closed and open
 
@@ -63,20 +65,17 @@ Closed:
   every unit at `NUM_BINS = 8`; testbench with twelve runs; constraints for `func` and
   `shift`; the flow from RTL to GDS with scan stitching, clock taps, hold repair in both
   modes and routing; the floorplan check in CI.
-- `make signoff` has run from a clean checkout to its end (commit 0f6f6a3). Timing in
-  `func` and `shift` at SS, TT and FF, clock slew, DRC, LVS, crossings, equivalence,
-  gate-level simulation, IR drop, coverage and mutants pass; so do idle power, insertion
-  delay, SLVT share, scan shift and the four-state reset simulation among the own checks.
+- `make signoff` has run from a clean checkout to its end (commit 9d5965d), and the
+  sign-off passed every check it judges. Among the own checks, idle power, insertion
+  delay, SLVT share, scan shift and the four-state reset simulation pass.
 - The review cases S1 to S5 of the plan (see `doc/design_review.rst`).
 
-Open (each stands in `signoff/pending` with its figure):
-- Data slew at up to 23 scan-enable pins, 336 ps against 320 ps. Slew repair now works
-  to 85% of the limit (`SLEW_MARGIN = 15`, commit 9d5965d); that change has not been
-  through a full run.
-- `clk_s` skew of 91.5 ps at SS (86.8 ps at FF) against 80 ps. The latest clock pins are
-  the SRAMs', whose buffer stands beside an upper tree net in the trunk channel with up
-  to 143 um of wire to the pin; the SRAM clock pins also see up to 244 ps of slew, which
-  the SDC does not limit. A repeater near each pin has not been tried.
+Open (stands in `signoff/pending` with its figure):
+- `clk_s` skew of 117.4 ps at SS (112.9 ps at FF) against 80 ps. The latest clock pins
+  are the SRAMs'. Each hangs through a BUFx8 beside an upper tree net's driver in the
+  trunk channel, with 93 to 189 um of wire to the pin. The lane 0 bank's pin sees 300 ps
+  of clock slew, which the SDC does not limit. A repeater near each pin has not been
+  tried. Register branches and the other domains are within their limits.
 
 Known weaknesses:
 - Mutant 26 (`g_lane[3].u_bank.sram_enable` stuck at 1) survives. By reasoning it changes
@@ -86,8 +85,9 @@ Known weaknesses:
 - SRAM timing and power come from the typical-only fakeram views: paths through the SRAMs
   are derated 10% and SRAM power is an estimate, so the idle figure compares standard
   cells only.
-- Hold repair adds about 10,700 buffers at the fast corner (10,245 in func, 440 in shift),
-  a sixth of the cells, and needed its limit raised from 20% to 30% of the cells.
+- Hold repair adds about 11,100 buffers at the fast corner (10,665 in func, 465 in shift),
+  a sixth of the cells, and needed its limit raised from 20% to 30% of the cells. Hold at
+  FF is met by 1.1 ps.
 - No hold or slew ECO runs on the routed database. One was tried on the tap-tree run
   (`runs/tap_tree.rst`): the detailed router rerouted every net and was stopped, so the
   last fixes are made before routing and need a full run.
