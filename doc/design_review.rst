@@ -2,9 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before any design work, by
-reviewers who had no part in it. A second reading of the plan added cases S1 to S5. Each
-row gives the failing case, its severity, the fix that the specification now holds, and
-the test or run that covers it. Bench runs are named by their ``+test`` argument.
+reviewers who had no part in it. A second reading of the plan added cases S1 to S5. The
+change to eight bins (A1) was later reviewed in the same way, against the RTL, the model
+and the full run of commit 9d5965d, which added cases B1 to B4. Each row gives the failing
+case, its severity, the fix that the specification now holds, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,77 @@ the test or run that covers it. Bench runs are named by their ``+test`` argument
        planned 48,000.
      - major
      - ``NUM_BINS = 8``: four history banks and four MACs, six SRAMs in the north row,
-       a gain round of ten slots. Throughput, latency and every interface are unchanged.
-       The floorplan keeps the plan's order with one bank pair and channel C dropped.
+       a gain round of ten slots. Throughput, latency and the ports are unchanged, while
+       the bin registers and the round length change at the interface (B1). The floorplan
+       keeps the plan's order with one bank pair and channel C dropped.
      - trial placement record in runs/; the floorplan check in CI; the bench at eight
        bins
+   * - B1
+     - A1 called every interface unchanged, and the interface gave no bin count. At eight
+       bins ``STATUS[15:8]`` reads 8, writes to ``0x0180`` to ``0x0194`` (bins 8 and 9 of
+       the plan) complete and change nothing, and a round is 20 sample periods, not 24. An
+       increment of 2^21 on a 256-point region therefore repeats every 5,120 samples
+       instead of 6,144, 1.2 times faster than at ten bins, and the last bin restarts at
+       output ``m + 20``, not ``m + 24``.
+     - serious
+     - The interface gives the bin count, the bin address range, the unmapped range and
+       the round of 20 sample periods with that example. A1 names the change.
+     - ``ring``: ``STATUS`` reads 8 bins, ``0x0180`` completes, changes nothing and reads
+       zero; ``workload`` and ``regions`` against the model at a round of ten slots
+   * - B2
+     - The specification put the port registers and packer below H0 and the ring node and
+       configuration at the south centre, with channels of 32.6 um, and said the outline
+       follows the synthesized area. No script places a datapath or control unit, only
+       the SRAMs, pins and clock taps. In the full run of 9d5965d the ``s_axis_tdata``
+       registers sat in channel A at y 78 to 82 um, valid and mark at x 100 um (114 um
+       from their pins), the packer at y 98 to 121 um, the ring node in channel G, 70 to
+       160 um from its pins, and the channels are 32.45 um. The die is frozen, not
+       derived.
+     - serious
+     - The specification (Floorplan) says what the scripts fix, gives each unit's
+       position in that run and the 32.45 um channels, and describes the frozen die.
+     - floorplan check in CI for the row, channels, die and pins; unit positions are held
+       by no check and were read from that run's final DEF
+   * - B3
+     - A1 dropped ten bins because placement was heading for about 66,000 cells after the
+       clock tree and repair. By the same measure eight bins gives 60,810 cells in the
+       full run of 9d5965d (47,914 at placement, then 10,665 hold buffers in ``func`` and
+       465 in ``shift``), 27% over the planned 48,000. The plan's uplift held about 5,000
+       hold buffers for the SRAM inputs. Of the 11,132 in the final netlist, 13 lie on
+       paths to an SRAM pin, 6,205 on paths that end only at scan inputs and 2,026 on
+       paths to a scan input and logic.
+     - serious
+     - None by bin count, since eight is the lowest that the statement of work accepts
+       and its cell figures are estimates. The count after repair is the one to set
+       against 48,000, and it misses by 27%. Open: a cut needs a change to hold repair or
+       scan stitching, such as a smaller hold margin on scan-input endpoints or chains
+       kept within one clock branch.
+     - cell counts by kind in each full-run record; hold buffers by endpoint were read
+       from the final netlist of that run
+   * - B4
+     - The specification said that marks at least 2R (20) samples apart update every bin
+       in every frame. Bin 7 takes its restarted gain from output ``m + 20``, so in a
+       20-sample frame after a longer one it keeps its earlier sequence for all 20
+       outputs. The model's own check (``check_model.py``) leaves out every output within
+       2R of a mark, so the offsets ``m + 7`` to ``m + 20`` of the specification, the last
+       of which the bin count sets, are checked only against the cycle model. A comment in
+       ``make_cases.py`` still says that the specification names 2R + 8.
+     - minor
+     - The specification (Gain engine) says that every bin restarts once a frame at 2R,
+       and that the last bin's restarted gain shows inside its own frame only from
+       2R + 1 samples. Open: the model's check should recompute the outputs within 2R of
+       a mark from the per-bin offsets, and the comment be corrected.
+     - ``frame_sync``: spacings 19, 20, 27 and 28 against the model. The model gives
+       offsets 7, 8, 11, 12, 15, 16, 19 and 20 for bins 0 to 7 at both mark phases, as
+       the specification states, and bin 7 holds its old gain through a 20-sample frame
+
+The budgets below were recomputed at eight bins and hold:
+
+- latency of 14 samples against 18
+- a gain round of ten ``clk_q`` slots (20 samples), so a ring coefficient access waits
+  at most 37.6 ns for its slot, within the 11 ``ring_clk`` periods of a transfer
+- one write and two reads in the four slots of each history bank
+- a gain bus of 224 bits
+- 118 signal pins (26 west, 34 east and 58 south in the full run of 9d5965d)
+- each history bank feeding the MAC of its own lane, and each channel facing the two
+  banks whose bin readers sit at its mouth

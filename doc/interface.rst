@@ -140,7 +140,9 @@ Registers
 ---------
 
 Every register is 32 bits wide and reset to zero. Reserved bits read as zero. Addresses
-are 16-bit words on the ring.
+are 16-bit words on the ring. The block has eight bins (``NUM_BINS`` is 8, and
+``STATUS[15:8]`` reads it back), so bin ``b`` below runs from 0 to 7. The bin registers
+lie between ``0x0100`` and ``0x0174``, and ``0x0180`` to ``0x01FF`` are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +195,9 @@ otherwise, at word ``p >> 3`` and lane ``(p >> 1) mod 4``. A bin's region is ``2
 points from word ``base`` of both banks, and its phase accumulator addresses it with
 ``phase[31:21]`` and interpolates with ``phase[20:13]``. A bin with increment ``i`` steps
 through one region period every ``2^(21 + length) / i`` rounds, a round being
-``2 * (NUM_BINS + 2)`` sample periods.
+``2 * (NUM_BINS + 2)`` sample periods (20 with eight bins). For example, an increment of
+``2^21`` steps one point a round, so a region of 256 points (length 8) repeats every 5,120
+samples (9.64 us).
 
 A write of fewer data words than a register holds fills the rest with zero. A write to a
 read-only or unmapped address is completed and changes nothing. A read of an unmapped

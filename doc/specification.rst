@@ -236,7 +236,11 @@ phase.
 **Marks closer than a round.** Each mark restarts the round from slot 0. With marks every
 ``M`` samples and ``M < 2R``, only the slots that fit are reached, so the ring slots are
 always served and bins with a late slot keep the gain that they last received. Marks at
-least ``2R`` samples apart (20 at eight bins) update every bin in every frame.
+least ``2R`` samples apart (20 at eight bins) reach every bin's slot, so every bin restarts
+once in every frame. The last bin's restarted gain applies from output ``m + 2R``, so it
+shows inside the frame of its own mark only when that frame holds at least ``2R + 1``
+samples. For example, in a frame of exactly 20 samples bin 7 keeps its earlier sequence
+for all 20 outputs and takes its restarted gain at the next frame's marked output.
 
 **Coefficient access.** A coefficient write lands in slot 0 and a read in slot 1, so a bin
 slot later in the same round sees the new word. A ring access never meets a bin read on
@@ -342,11 +346,14 @@ the hold buffers on their inputs, within the 80 ps skew limit.
 Floorplan
 ---------
 
-The outline follows from the synthesis of the frozen RTL: 6,382 um² of standard cells,
-scan flops included, and six SRAMs of 16.72 by 84 um (8,427 um²) at 53% utilization and
-1.4:1 give a core of 197.75 by 141.21 um inside a 2.16 um margin. The die is therefore
-202.068 by 145.530 um (29,407 um²). The floorplan script derives the outline from the
-synthesized area, and the floorplan check holds it to these figures.
+The outline was set at RTL freeze from the synthesis of that RTL: 6,382 um² of standard
+cells, scan flops included, and six SRAMs of 16.72 by 84 um (8,427 um²) at 53% utilization
+and 1.4:1 give a core of 197.75 by 141.21 um inside a 2.16 um margin. The die is therefore
+202.068 by 145.530 um (29,407 um²), and it is now fixed. The flow builds the core inside
+this die (``FROZEN_DIE``) and only reports the outline that the synthesized area alone would
+give. The floorplan check holds the die to these figures and the starting utilization to
+53% within one point. In the full run of commit 9d5965d synthesis gave 6,239 um², which is
+52.5% of the frozen core.
 
 The SRAMs stand upright in one row flush with the north edge of the core. Their pins are
 all on one long side on M4, so they are mirrored in pairs that face a logic channel:
@@ -356,14 +363,54 @@ all on one long side on M4, so they are mirrored in pairs that face a logic chan
    west                                                                   east
    | H0 >| channel A |< H1 H2 >| channel B |< H3  CE >| channel G |< CO |
    (> and < mark the pin side; H = history bank, CE and CO = even and odd
-    coefficient banks; channels 32.6 um wide, never under 14 um)
+    coefficient banks; channels 32.45 um wide, never under 14 um)
 
-Channels A and B hold the bank ports and bin readers of H0 to H3, and channel G the gain
-engine. The south band, about 57 um high, follows the data flow from west to east: the
-port registers and packer below H0, the MACs below their banks, the adder tree and output
-registers in the south-east with the output pins on the lower east edge. The gain bus
-runs west from channel G along the top of the band. The ring node, configuration, resets
-and clock root sit at the south centre next to their pins.
+The three channels share what the six SRAMs leave of the core width, so each is the core
+width less 100.32 um, divided by three and snapped down to the 0.054 um site. Below the row
+lies a south band about 57 um high.
+
+The scripts fix only the SRAM row, the pins and the clock taps, where they gather the clock
+gates and tap buffers (the ``clk_core`` tap at the mouth of channel B). Every other cell is
+placed by timing-driven placement, which follows the data flow only loosely and is not held
+to any unit position. In the full run of commit 9d5965d the named registers of each unit
+sat as follows (coordinates in um from the die's south-west corner, read from its final
+DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+   * - bin readers, lanes 0 and 1
+     - mouth of channel A, x 20 to 48, y 55 to 81
+   * - bin readers, lanes 2 and 3
+     - mouth of channel B, x 77 to 129, y 46 to 71
+   * - MACs
+     - south band, centres at x 55 and 57 (lanes 0 and 1), 99 (lane 2) and 143 (lane 3)
+   * - adder tree
+     - capture registers beside each MAC (x 70 to 153), sum and output registers in the
+       south-east (x 139 to 178), about 38 um from the output pins
+   * - port registers
+     - ``s_axis_tdata`` registers in channel A (x 24 to 35, y 78 to 82), valid, mark and
+       quiet counter at the mouth of channel B (x 100 to 104)
+   * - packer
+     - staging and write-word registers high in channels A and B, y 98 to 121
+   * - gain registers
+     - south band beside the MACs, x 65 to 138, y 31 to 49
+   * - gain engine
+     - phase registers across channels B and G (y 107 to 126), bank, point and
+       coefficient registers in channel G
+   * - configuration
+     - bin registers in channel B (x 88 to 114, y 71 to 114), handshake in channel G
+   * - ring node
+     - channel G (x 153 to 179, y 73 to 130), with the ring output registers spread west
+       to x 102
+   * - clock muxes, root gates, reset synchronizers
+     - south centre, x 81 to 117, y 2 to 56, next to their pins
+
+The gain bus is therefore short, and the long wires of the gain path are the engine's
+28-bit result and its eight bin selects, which run west along the top of the band. The
+ring node's registers lie 70 to 160 um from its pins, well inside its 9 ns port budgets.
 
 Pins: the sample input on the west edge, the sample output on the lower east edge, and
 the ring, ``div_sync``, clocks, resets and scan pins on the south edge. Routing uses M1 to
