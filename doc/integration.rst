@@ -2,80 +2,430 @@ Integration notes
 =================
 
 kamet-ddc is placed eight times in the channel-emulator ASIC, once per emulated link.
-Each copy is the same hard macro with the same views. This page lists what the chip
-level must provide and what it can rely on.
+Every copy is the same hard block with the same views: a die of 202.068 by 145.530 um
+with its own clock tree, power grid, scan chains and register-ring node. This page gives
+what the chip must provide to each copy and what it can rely on in return. What the
+ports carry and how the registers work is in the interface document.
 
-Clocks and alignment
---------------------
+Measured figures come from the full run of commit 9d5965d, the latest complete run
+(run record "Full run of 9d5965d: SIGNOFF PASS"). They stand in the tables whose
+headings name that run, and are renewed from the release run.
 
-``clk_core`` comes from the sample PLL, and the converter-side neighbours divide the same
-PLL output. All eight copies and their neighbours must see ``div_sync`` in the same core
-cycle, so that every ``clk_s`` and ``clk_q`` edge is shared across the chip.
+Clocks
+------
 
-After power-up the divider counter holds an arbitrary value. Send one ``div_sync`` pulse
-(one core cycle high) while ``rst_n`` is still low, and release ``rst_n`` after it. A
-pulse captured at core edge ``k`` puts ``clk_s`` edges at ``k + 2 + 2i`` and ``clk_q``
-edges at ``k + 4 + 4i``. Later pulses that are in phase change nothing. An out-of-phase
-pulse stretches one ``clk_s`` period to three core cycles, and up to eight output samples
-around it are not specified. Holding ``div_sync`` high stops both divided clocks.
+.. list-table:: Clock inputs
+   :header-rows: 1
 
-``rst_n`` does not reset the divider, so resetting one copy never moves its sample phase
-against the neighbours.
+   * - pin
+     - frequency
+     - source and relation
+   * - ``clk_core``
+     - 1.0625 GHz (941.2 ps)
+     - sample PLL, the same output that the converter-side neighbours divide
+   * - ``ring_clk``
+     - 50 MHz
+     - asynchronous to ``clk_core``, shared by every node of the register ring
+   * - ``scan_clk``
+     - 100 MHz at most
+     - tester clock, used only with ``scan_mode`` high
 
-``ring_clk`` (50 MHz) is asynchronous to ``clk_core``. ``scan_clk`` is used in shift only,
-with ``scan_mode`` and ``scan_en`` high. Both must be low in use.
+``clk_s`` (531.25 MHz) and ``clk_q`` (265.625 MHz) are made inside the block by gating
+``clk_core``, so every one of their rising edges is a ``clk_core`` edge, and
+``div_sync`` sets their phase (see below). The constraints take ``clk_core`` with a 50%
+duty cycle. The block's own paths were timed with 28.2 ps of setup and 8 ps of hold
+uncertainty on ``clk_core``, which must cover the jitter of the PLL at the pin.
 
-Port timing
------------
+``scan_mode`` selects ``scan_clk`` in place of ``clk_core`` and ``ring_clk`` through
+plain AND-OR cells. It must be low in use, and it may change only while all three clocks
+are held low, because the selection is not glitch-free.
 
-The sample ports are timed on ``clk_s`` at the block boundary, counted from the mean
-clock arrival at the port registers.
+**Insertion delay.** The chip clock tree ends at each copy's ``clk_core`` pin, and the
+block's own tree adds the delays in the table below. Every branch is measured from the
+``clk_core`` pin (the ring branch from ``ring_clk``) to the register and SRAM clock pins
+that it feeds. The figures are for mode ``func`` on the final netlist with the sign-off
+parasitics of each corner, and each is the mean of the early and late arrival, so the 5%
+derates cancel. For chip balancing, each copy's ``clk_core`` pin is a sink with this
+delay behind it. A chip register that exchanges data with a copy should be balanced
+against the mean arrival of the registers it talks to (``sample_ports`` for the sample
+ports, ``root`` for ``div_sync``), not against the pin. The eight copies are identical,
+so their pins can be balanced to one another directly.
+
+.. list-table:: Clock insertion delay in ps from the clock pin, func, full run of commit 9d5965d
+   :header-rows: 1
+
+   * - branch
+     - clock
+     - feeds
+     - sinks
+     - SS min / mean / max
+     - FF min / mean / max
+   * - ``root``
+     - ``clk_core``
+     - divider, ``div_sync`` capture, idle, reset synchronizers, configuration
+     - 769
+     - 281.9 / 314.3 / 328.1
+     - 181.6 / 204.2 / 212.9
+   * - ``core_datapath``
+     - ``clk_core``
+     - MAC units
+     - 1,868
+     - 304.4 / 313.3 / 320.1
+     - 193.1 / 199.5 / 204.0
+   * - ``sample_ports``
+     - ``clk_s``
+     - port registers
+     - 269
+     - 310.9 / 315.9 / 321.8
+     - 200.4 / 204.5 / 209.3
+   * - ``sample_datapath``
+     - ``clk_s``
+     - packer, history banks, adder tree
+     - 2,130
+     - 264.9 / 291.5 / 382.3
+     - 161.8 / 179.8 / 274.8
+   * - ``quarter``
+     - ``clk_q``
+     - gain engine, coefficient banks
+     - 757
+     - 293.3 / 302.3 / 362.6
+     - 183.1 / 192.8 / 260.9
+   * - ``ring``
+     - ``ring_clk``
+     - ring node
+     - 322
+     - 280.6 / 288.1 / 307.3
+     - 177.2 / 184.1 / 199.8
+
+The late maxima on ``sample_datapath`` and ``quarter`` are SRAM clock pins. The ``clk_s``
+skew inside the block misses its limit (implementation report, Open items). Sign-off
+timed every path with the propagated tree, so the port timing and the views already
+include it.
+
+Divider alignment
+-----------------
+
+``div_sync`` aligns the sample dividers of every copy with those of the converter-side
+neighbours. Each copy captures it on ``clk_core`` in a register near the pin. A pulse
+captured at core edge ``k`` puts ``clk_s`` edges at ``k + 2 + 2i`` and ``clk_q`` edges at
+``k + 4 + 4i``. The divider counter has no reset, so it holds an arbitrary value after
+power-up, and ``rst_n`` never moves it. Resetting one copy therefore keeps its sample
+phase against its neighbours.
+
+The chip must send one ``div_sync`` pulse, one core cycle high, after power-up while
+``rst_n`` is still low, and release ``rst_n`` after it. All eight copies and the
+neighbours must capture the pulse at the same ``clk_core`` edge. At each copy it is timed
+as an input on ``clk_core`` with 470 ps outside the block (Port timing). The counter is
+also a scan flop, so the pulse must be sent again after a scan test.
+
+A later pulse in phase changes nothing. An out-of-phase pulse stretches one ``clk_s``
+period to three core cycles, and up to eight output samples around it are not
+specified. Holding ``div_sync`` high stops both divided clocks.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
+   * - pin
+     - resets
+     - held low for at least
+   * - ``rst_n``
+     - core, sample and quarter-rate logic, except the divider counter
+     - 200 ns
+   * - ``ring_rst_n``
+     - register-ring node
+     - 200 ns
+
+``clk_core`` and ``ring_clk`` must both run during either reset, because each length
+covers the other side's view of the handshake between them. Both pins are asynchronous
+and pass a two-flop synchronizer on their own clock, so the chip need not time them, but
+they must be free of glitches. Inside the block the path from each pin to its
+synchronizer is bounded to one core period. Each reset alone leaves the other domain
+working, and the specification (Resets) says what each one clears.
+
+After ``rst_n`` is released, ``m_axis_tvalid`` rises about 20 sample periods later, and
+the ring node accepts write and read frames once the core side has been out of reset for
+16 ``ring_clk`` periods. ``m_axis_tdata`` is not reset and can be unknown in a
+four-state simulation until the first valid output, so it must be read only with
+``m_axis_tvalid`` high.
+
+Bring-up
+--------
+
+1. With supplies up, start ``clk_core`` and ``ring_clk``, hold ``rst_n`` and
+   ``ring_rst_n`` low and ``scan_mode`` and ``scan_en`` low.
+2. Send one ``div_sync`` pulse to every copy and neighbour in the same core cycle.
+3. Release both resets, at least 200 ns after they went low and after the pulse.
+4. After 16 ``ring_clk`` periods, load the coefficient words and each bin's registers,
+   then set ``CONTROL.enable``.
+5. Start the sample stream, with ``s_axis_tuser`` on the first sample of each frame.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, counted from sign-off's mean clock arrival
+over the registers of the port's clock (SRAMs aside) at each corner. The port registers
+sit close to that mean, as the second table shows. Every budget is set as both the early
+and the late external delay. A chip path may therefore arrive later than its budget by
+up to the setup slack, or earlier by up to the hold slack. The budgets assume a
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. A weaker driver or a
+larger load uses up slack. With the Liberty models the chip times these paths directly,
+and the budgets say what the block was signed off against.
+
+.. list-table:: Port budgets, and worst slack over SS, TT and FF in the full run of commit 9d5965d (ps)
+   :header-rows: 1
+
    * - ports
-     - clock
+     - mode, clock
      - budget outside the block
-   * - ``s_axis_*``
-     - ``clk_s``
-     - input delay 850 ps
-   * - ``m_axis_*``
-     - ``clk_s``
-     - output delay 750 ps
+     - setup slack
+     - hold slack
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``
+     - ``func``, ``clk_s``
+     - input 850
+     - 869.1
+     - 807.1
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``
+     - ``func``, ``clk_s``
+     - output 750
+     - 816.6
+     - 802.0
    * - ``div_sync``
-     - ``clk_core``
-     - input delay 470 ps
-   * - ``ring_in_*``, ``ring_out_*``
-     - ``ring_clk``
-     - input and output delay 9 ns
+     - ``func``, ``clk_core``
+     - input 470
+     - 352.7
+     - 433.2
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``func``, ``ring_clk``
+     - input 9,000
+     - 9,534.7
+     - 9,035.5
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``func``, ``ring_clk``
+     - output 9,000
+     - 10,110.6
+     - 9,079.9
+   * - ``scan_in``, ``scan_out``
+     - ``func``, ``clk_core`` (chain 7 on ``ring_clk``)
+     - input and output 470
+     - 141.3
+     - 419.3
+   * - every port but the clocks, the resets and ``scan_mode``
+     - ``shift``, ``scan_clk``
+     - input and output 2,000
+     - 6,813.1
+     - 1,946.9
 
-``rst_n`` and ``ring_rst_n`` are asynchronous. Each must be held low for at least 200 ns,
-with both clocks running.
+.. list-table:: Mean clock arrival that the budgets count from, full run of commit 9d5965d (ps from the clock pin)
+   :header-rows: 1
 
-Pins and placement
-------------------
+   * - clock
+     - SS
+     - TT
+     - FF
+     - port registers, largest offset from the mean at SS
+   * - ``clk_core``
+     - 313.6
+     - 240.9
+     - 200.9
+     - 5.8
+   * - ``clk_s``
+     - 294.1
+     - 221.4
+     - 182.5
+     - 27.6
+   * - ``clk_q``
+     - 302.1
+     - 230.8
+     - 192.6
+     - 0.3
+   * - ``ring_clk``
+     - 288.1
+     - 220.2
+     - 184.1
+     - 19.2
+   * - ``scan_clk`` (shift)
+     - 321.9
+     - 244.1
+     - 201.7
+     - 22.5
 
-Sample inputs are on the west edge, sample outputs on the lower east edge, and the ring,
-``div_sync``, clocks, resets and scan pins on the south edge. The ring enters and leaves
-on the south edge, so neighbouring copies can be chained with short wires. The supply
-pins are the M7 straps. Signal routing inside the block uses M1 to M7.
+In ``func`` the scan chains carry no data, and their ports are timed only so that no path
+is left open. The resets have no budget.
 
-Static IR drop is held to 2% per rail inside the block, fed at the M7 straps. The chip
-grid above must keep its own share of the drop, since the two add.
+Pins, supplies and layers
+-------------------------
+
+.. list-table:: Pins of the full run of commit 9d5965d
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west, below the SRAM row
+     - ``s_axis_*``
+     - 26
+     - M4
+   * - east, below the SRAM row
+     - ``m_axis_*``
+     - 34
+     - M4
+   * - south, near the middle
+     - ``clk_core``, ``ring_clk``, ``scan_clk``, ``rst_n``, ``ring_rst_n``,
+       ``div_sync``, ``ring_*``, ``scan_*``
+     - 58
+     - M5
+   * - over the core
+     - ``VDD``, ``VSS``
+     - 19 straps each
+     - M7
+
+The north edge has no pins. The ring enters and leaves on the south edge, so
+neighbouring copies can be chained with short wires. The exact pin positions are those
+of the abstract.
+
+The supply pins are vertical M7 straps, 0.544 um wide at a pitch of 10.8 um, with
+``VDD`` and ``VSS`` alternating across the block and running the full height of the
+core. They sit on the block's grid of M1 and M2 rails and M5 and M6 straps, with extra M5
+straps over the SRAMs. The chip feeds the block by connecting its grid on M8 down onto
+these straps.
+
+The block routes signals on M2 to M7 and clocks on M5 to M7, and its supply grid uses
+M1, M2, M5, M6 and M7. The chip must therefore treat M1 to M7 as taken over the whole
+outline, and may cross a copy only on M8 and M9. The core stands 2.16 um inside the die
+edge on every side and the pins lie on the die edge, so the block needs no keep-out
+outside its outline. The west, east and south edges need routing room for the pins.
+
+**IR drop.** The block is signed off against 2% static drop per rail, fed ideally at its
+M7 pins. That is the whole of the specification's limit, so it leaves no share for the
+chip grid. The two drops add, so the chip budget must take the block's measured drop
+(below) and hold the chip grid's own drop down to the M7 pins within what remains. The
+block's figure assumes 2.0 mW per SRAM, the specification's estimate, and the
+standard-cell power of the bench's full-load window at TT.
+
+.. list-table:: Supply figures of one copy, full run of commit 9d5965d
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static IR drop, ``VDD``
+     - 0.393% (2.75 mV)
+   * - static IR drop, ``VSS``
+     - 0.390% (2.73 mV)
+   * - power at full load, TT
+     - 42.29 mW, of which the SRAMs 20.07 mW (estimate)
+   * - power in idle with clocks running, TT
+     - 16.08 mW, of which the SRAMs 14.21 mW (estimate)
+
+Note that the power check gives about 3.3 mW per SRAM at full load, more than the
+2.0 mW that the IR-drop figure assumes, so the SRAMs' part of the drop may be understated.
+
+Scan
+----
+
+Each copy has eight scan chains of its own, ``scan_in[i]`` to ``scan_out[i]``, and every
+flop of the block is in one of them. Chain 7 holds the flops of the ring clock, and
+chains 0 to 6 split the others into vertical stripes. The flow stitches the chains on the
+placed database, so the order of flops in a chain changes from run to run and is read from
+the routed netlist. The chip connects the chains of the eight copies as its test plan
+requires.
+
+.. list-table:: Scan chains, full run of commit 9d5965d
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - bits compared in the shift simulation
+   * - 0, 3
+     - 826 each
+     - 302 each
+   * - 1, 2, 4, 5, 6
+     - 827 each
+     - 301 each
+   * - 7 (ring clock)
+     - 322
+     - 806
+   * - all
+     - 6,109
+     - 2,915, none wrong
+
+To shift, hold ``scan_mode`` and ``scan_en`` high and clock ``scan_clk`` at up to
+100 MHz. Each rising edge moves every chain by one bit. The scan flops have only an
+inverted output, so a chain inverts once per flop, and ``scan_out`` shows the bit shifted
+in, inverted when the chain's length is odd. The scan shift simulation of the final
+netlist holds ``clk_core``, ``ring_clk`` and ``div_sync`` low and both resets high while
+it shifts.
+
+Only shift is a signed-off mode. A capture cycle (``scan_mode`` high, ``scan_en`` low)
+has not been timed. The SRAM enables come from scan flops, so shifting can write the
+SRAMs. After a scan test the coefficient banks must be loaded again, the block reset and
+``div_sync`` sent.
 
 Register ring
 -------------
 
 The copies are chained in ring order, the host driving the first ``ring_in`` and reading
-the last ``ring_out``. A frame reaches the copy whose position equals its hop count
-(0 for the first). No strap pins are needed. The frame format and the acceptance rules
-are in the interface document (Register ring).
+the last ``ring_out``. A frame reaches the copy whose position equals its hop count (0 for
+the first), so no strap pins are needed. The frame format and the acceptance rules are
+in the interface document (Register ring).
 
-Bring-up
---------
+Between two copies the ring is a register-to-register path on ``ring_clk``, which the
+chip times with the views, hold included. The ``ring_clk`` skew between neighbouring
+copies must stay below the clock-to-output delay of ``ring_out`` plus the wire.
 
-1. Hold ``rst_n`` and ``ring_rst_n`` low, start the clocks, send ``div_sync``.
-2. Release both resets.
-3. Load the coefficient words and each bin's registers, then set ``CONTROL.enable``.
-4. Start the sample stream, with ``s_axis_tuser`` on the first sample of each frame.
+Views
+-----
+
+The hand-off views are built from the routed database of a full run by ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - kind
+     - corners and modes
+   * - layout
+     - GDS of the routed block
+     -
+   * - netlist
+     - routed gate-level Verilog, with the scan flops and chains
+     -
+   * - abstract
+     - LEF at the frozen die, with the signal pins and the M7 supply straps
+     -
+   * - timing models
+     - Liberty
+     - ``func`` at SS, TT and FF
+   * - parasitics
+     - SPEF of the routed layout
+     - SS, TT and FF
+   * - constraints
+     - standalone SDC
+     - ``func`` and ``shift``
+
+The Liberty models are written without a driving cell on the clock ports, so each clock
+arc starts from the edge that the chip delivers at the pin, and the block's insertion
+delay is inside the arcs. They cover ``func`` only. ``shift`` is timed with the netlist,
+the SPEF and the ``shift`` constraints. The views check compares each model with a
+timing run of the routed netlist and its SPEF at the same corner, with the same input
+transition at every port.
+
+Typical-only SRAM model
+-----------------------
+
+The six SRAMs are ``fakeram_256x128`` of the ASAP7 platform, which has one Liberty view
+at a typical corner (0.7 V, 25 C), a LEF and no layout. The constraints derate its
+delays by 10% (0.90 early, 1.10 late, and its setup checks by 1.10) at every corner.
+Every port is registered, so no port path passes through an SRAM. The following rest on
+the typical view and are estimates:
+
+* The timing of every path into and out of the SRAMs at SS and FF, which sign-off marks
+  as estimates, and the arrival at their clock pins, which sets the ``clk_s`` skew.
+* The SRAM part of the power figures, and the IR drop, which assumes 2.0 mW per SRAM.
+
+The GDS holds the SRAMs as empty cells, and the block's DRC and LVS took them as black
+boxes with their LEF pins. The chip must put in the memory's real layout and check it
+there.
