@@ -44,6 +44,10 @@ if {!$test_inputs_free} {
   set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
+# Clock-path slew
+# The specification's limit at SS, on every pin of every clock tree
+set_max_transition -clock_path 100 [all_clocks]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

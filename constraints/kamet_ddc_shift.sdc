@@ -16,6 +16,10 @@ set_case_analysis 1 [get_ports scan_mode]
 set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
 set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
+# Clock-path slew
+# The specification's limit at SS, on every pin of every clock tree
+set_max_transition -clock_path 100 [all_clocks]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -343,6 +343,18 @@ The core target is the tighter one, so the divided branches are built to the cor
 and carry 70 ps of margin. The SRAM clock pins may be clocked up to 60 ps early to cut
 the hold buffers on their inputs, within the 80 ps skew limit.
 
+**Clock slew.** Every pin of the clock trees must see at most 100 ps of transition at SS,
+in both modes. This covers the buffers, gates and muxes of the trees as well as the
+register and SRAM clock pins. Sign-off already holds the register clock pins to 60 ps at
+TT, and the kit's clock buffers switch about 1.45 times slower at SS than at TT (BUFx8
+output transition over its whole table), so a register pin at that bound sees about
+87 ps at SS. The 100 ps limit, about a tenth of the core period, therefore adds little at
+the registers. It binds at the pins that sign-off does not judge: the SRAM clock pins,
+whose model is characterized up to 227 ps but whose read and write timing we take at a
+sharp edge, and the gates and taps at the roots, where a slow edge spreads into every
+branch below. Both SDCs set the limit on every clock, and the project's clock-tree check
+reads it back at SS, TT and FF.
+
 Floorplan
 ---------
 
@@ -351,9 +363,10 @@ cells, scan flops included, and six SRAMs of 16.72 by 84 um (8,427 um²) at 53% 
 and 1.4:1 give a core of 197.75 by 141.21 um inside a 2.16 um margin. The die is therefore
 202.068 by 145.530 um (29,407 um²), and it is now fixed. The flow builds the core inside
 this die (``FROZEN_DIE``) and only reports the outline that the synthesized area alone would
-give. The floorplan check holds the die to these figures and the starting utilization to
-53% within one point. In the full run of commit 9d5965d synthesis gave 6,239 um², which is
-52.5% of the frozen core.
+give. The floorplan check holds the die to the figures given here and to the area goal of
+the limits, neither of which the flow reads, and the starting utilization to 53% within one
+point. In the full run of commit 9d5965d synthesis gave 6,239 um², which is 52.5% of the
+frozen core.
 
 The SRAMs stand upright in one row flush with the north edge of the core. Their pins are
 all on one long side on M4, so they are mirrored in pairs that face a logic channel:

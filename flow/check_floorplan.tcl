@@ -31,11 +31,31 @@ flow::judge [expr {abs($aspect - $::env(CORE_ASPECT_TARGET)) <= 0.01}] aspect \
     [expr {$core_y1 - $core_y0}] $aspect $::env(CORE_ASPECT_TARGET)]
 
 # The die is frozen with the RTL
-lassign $::env(FROZEN_DIE) frozen_width frozen_height
+# The outline is judged against the specification's die and the limits' area goal, which
+# the flow never reads: the outline hook builds the die from FROZEN_DIE, so comparing the
+# database with that variable could not catch a drift.
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+set project [file normalize $::env(FLOW_LIB)/../..]
+set specification [read_text $project/doc/specification.rst]
+if {![regexp {die is therefore\s+([0-9.]+) by ([0-9.]+) um} $specification - spec_width spec_height]} {
+  error "doc/specification.rst gives no die outline in its Floorplan section"
+}
+set limits [read_text $project/signoff/kamet_ddc.limits.toml]
+if {![regexp {figure = "die_area_um2"\s+min = ([0-9.]+)\s+max = ([0-9.]+)} $limits - area_min area_max]} {
+  error "signoff/kamet_ddc.limits.toml has no die_area_um2 goal"
+}
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
-flow::judge [expr {abs($die_width - $frozen_width) < 0.0005 && abs($die_height - $frozen_height) < 0.0005}] \
-  outline [format "die %.3f x %.3f um, frozen %.3f x %.3f" $die_width $die_height $frozen_width $frozen_height]
+set die_area [expr {$die_width * $die_height}]
+flow::judge [expr {abs($die_width - $spec_width) < 0.0005 && abs($die_height - $spec_height) < 0.0005}] \
+  outline [format "die %.3f x %.3f um, specification %.3f x %.3f" $die_width $die_height $spec_width $spec_height]
+flow::judge [expr {$die_area >= $area_min && $die_area <= $area_max}] die_area \
+  [format "die %.1f um2, goal %s to %s" $die_area $area_min $area_max]
 
 # SRAM row
 # One row, flush with the north edge of the core and with its west and east ends. Each

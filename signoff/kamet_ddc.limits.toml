@@ -85,3 +85,9 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_samples"
 max = 18
+
+# outline frozen at RTL freeze: die 202.068 x 145.530 um, 1.4:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29400
+max = 29414

@@ -199,75 +199,101 @@ dict for {key times} $arrivals {
 }
 
 # SRAM clock pins
-# Each SRAM goes back on its own branch through a buffer of its own, driven from the tree
-# net that clocks the pin closest to SRAM_CLOCK_ADVANCE ps before the branch's registers,
-# which cuts the hold buffers on its inputs. That net is an upper level of the tree, in the
-# trunk channel up to 140 um away. Hung on it directly, the pin's wire loaded its other
-# sinks (one register reached 102 ps of clock slew at TT), so the buffer stands beside the
-# net's driver and takes the long wire alone. Every tree net of the branch is a
-# candidate: its driver's arrival plus what the buffer and wire added on the nearest net
-# estimates the pin's, and the 8 best estimates are tried. Trying only the 16 nearest
-# nets missed the target by up to 70 ps.
-# Connects an SRAM's clock buffer to a tree net and stands it beside the net's driver
-proc hang_sram_buffer {buffer net} {
-  set driver [$net getFirstOutput]
-  lassign [$driver getAvgXY] - x y
-  [$buffer findITerm A] connect $net
+# Each SRAM gets a branch of its own from its gate at the tap: a chain of BUFx16f repeaters
+# at most SRAM_CLOCK_STEP um apart, out along the row's foot and up the channel to a
+# buffer beside the pin. BUFx4 pads ahead of that last buffer then bring the pin to
+# SRAM_CLOCK_ADVANCE ps ahead of its branch's registers, which cuts the hold buffers on
+# its inputs. The pads stand beside the pin, since the tap is crowded and pads spread
+# there by legalization drove long wires. Hung on a
+# tree net through one long wire instead, the lane 0 bank's pin was estimated at 299 ps
+# and came out at 382 ps, with 300 ps of slew, once routed. Short segments keep the
+# placement estimate close to the extracted figure.
+proc add_clock_buffer {master name input x y} {
+  set block [flow::block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Points from one location to another, first along x and then along y, at most step apart,
+# from the start to the end
+proc chain_points {x0 y0 x1 y1 step} {
+  set points [list [list $x0 $y0]]
+  foreach {from to fixed axis} [list $x0 $x1 $y0 x $y0 $y1 $x1 y] {
+    set count [expr {int(ceil(abs($to - $from) / double($step)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+      set value [expr {round($from + ($to - $from) * $index / double($count))}]
+      lappend points [expr {$axis eq "x" ? [list $value $fixed] : [list $fixed $value]}]
+    }
+  }
+  return $points
 }
 
 set block [flow::block]
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set repeater_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set step [flow::to_dbu $::env(SRAM_CLOCK_STEP)]
+set beside [flow::to_dbu [expr {$::env(SRAM_HALO) + 1.5}]]
+set sram_chains {}
+set chain_last [dict create]
 set sram_index 0
 foreach entry $::sram_clock_nets {
   lassign $entry name net_name
   set macro [$block findInst $name]
   set pin [$macro findITerm clk]
+  set net [$block findNet $net_name]
   lassign [$pin getAvgXY] - pin_x pin_y
-  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
-  set sram_net [odb::dbNet_create $block sram_clock_net_$sram_index]
-  $sram_net setSigType CLOCK
+  lassign [[$net getFirstOutput] getAvgXY] - tap_x tap_y
+  set box [$macro getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set end_x [expr {[$box xMin] - $beside}]
+  } else {
+    set end_x [expr {[$box xMax] + $beside}]
+  }
+  set input $net
+  set buffers {}
+  foreach point [chain_points $tap_x $tap_y $end_x $pin_y $step] {
+    set buffer [add_clock_buffer $repeater_master sram_clock_${sram_index}_[llength $buffers] \
+      $input {*}$point]
+    set input [[$buffer findITerm Y] getNet]
+    lappend buffers $buffer
+  }
+  $pin connect $input
+  lappend sram_chains [list $name $pin $net [llength $buffers] $sram_index]
+  dict set chain_last $sram_index [lindex $buffers end]
   incr sram_index
-  [$buffer findITerm Y] connect $sram_net
-  $pin connect $sram_net
-  set input [$buffer findITerm A]
-  set candidates {}
-  foreach net [tree_nets [$block findNet $net_name]] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
-        [string match sram_clock_buffer_* [[$driver getInst] getName]]} {
-      continue
-    }
-    lassign [$driver getAvgXY] - x y
-    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net [pin_latency $driver]]
-  }
-  if {[llength $candidates] == 0} {
-    error "no tree net of $net_name for $name"
-  }
-  set candidates [lsort -real -index 0 $candidates]
-  lassign [lindex $candidates 0] - nearest nearest_driver
-  hang_sram_buffer $buffer $nearest
-  set target [expr {[dict get $branch_mean [flow::clock_branch $pin]] - $::env(SRAM_CLOCK_ADVANCE)}]
-  set added [expr {[pin_latency $pin] - $nearest_driver}]
-  $input disconnect
-  set ranked [lsort -real -index 0 [lmap candidate $candidates {
-    list [expr {abs([lindex $candidate 2] + $added - $target)}] {*}[lrange $candidate 0 1]
-  }]]
-  set best ""
-  foreach candidate [lrange $ranked 0 7] {
-    lassign $candidate - distance net
-    hang_sram_buffer $buffer $net
+}
+detailed_placement
+
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  foreach chain $sram_chains {
+    lassign $chain name pin net repeaters index
+    set target [expr {[dict get $branch_mean [flow::clock_branch $pin]] - $::env(SRAM_CLOCK_ADVANCE)}]
     set latency [pin_latency $pin]
-    if {$best eq "" || abs($latency - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $latency $net $distance]
+    set count [expr {max(0, int(floor(($target - $latency) / $pad_step)))}]
+    if {$pass == 2} {
+      puts [format "%-36s %d repeaters, %6.1f ps (target %6.1f)" $name $repeaters $latency $target]
     }
-    $input disconnect
+    set last [dict get $chain_last $index]
+    lassign [$last getLocation] last_x last_y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set input [$last findITerm A]
+      set feed [$input getNet]
+      $input disconnect
+      set buffer [add_clock_buffer $pad_master sram_clock_pad_${index}_${pass}_$pad $feed $last_x $last_y]
+      $input connect [[$buffer findITerm Y] getNet]
+    }
+    if {$pass == 1} {
+      puts [format "%-36s %d repeaters, %6.1f ps before %d pads, %6.1f ps at the gate" $name \
+        $repeaters $latency $count [pin_latency [$net getFirstOutput]]]
+    }
   }
-  lassign $best latency net distance
-  hang_sram_buffer $buffer $net
-  puts [format "%-36s on %-32s %5.1f um, %6.1f ps (target %6.1f)" $name [$net getName] \
-    [flow::to_um $distance] $latency $target]
+  detailed_placement
 }
 flow::report_clock_branches
 

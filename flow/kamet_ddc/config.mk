@@ -82,6 +82,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_ADVANCE = 30
+# Largest spacing (um) of the repeaters on an SRAM clock branch (clock.tcl)
+export SRAM_CLOCK_STEP = 80
 # A clock pin further than this (um) from its tree net's driver gets a buffer beside it (clock.tcl)
 export CLOCK_FAR_PIN = 30
 # Hold is repaired 20 ps past zero at the fast corner with placement parasitics. At 10 ps,

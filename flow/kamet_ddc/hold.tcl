@@ -18,6 +18,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 switch $::env(HOLD_MODE) {
   func {
+    # scan_mode and scan_en are held low here, as sign-off holds them in func. Left free,
+    # they had every scan input timed for hold between the functional clocks: 4,700 of
+    # the 5,900 endpoints under the margin in a full run, most of them shift paths that
+    # scan_clk times on one tree in the shift pass.
+    unset -nocomplain ::env(SDC_TEST_INPUTS)
     read_sdc $::env(FLOW_SDC)
   }
   shift {

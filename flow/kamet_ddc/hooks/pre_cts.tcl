@@ -40,6 +40,7 @@ foreach clock [sta::all_clocks] {
 # shallow trees at the tap once they stand.
 set ::tap_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set ::clock_tree_nets {}
+set ::tap_cells {}
 
 proc gather_at_tap {net x y} {
   set block [ord::get_db_block]
@@ -63,6 +64,7 @@ proc gather_at_tap {net x y} {
   foreach gate $gates {
     $gate setLocation [flow::to_dbu $x] [flow::to_dbu $y]
     $gate setPlacementStatus PLACED
+    lappend ::tap_cells $gate
     gather_at_tap [[$gate findITerm GCLK] getNet] $x $y
   }
   if {[llength $registers] > 0} {
@@ -78,6 +80,7 @@ proc gather_at_tap {net x y} {
     }
     $buffer setLocation [flow::to_dbu $x] [flow::to_dbu $y]
     $buffer setPlacementStatus PLACED
+    lappend ::tap_cells $buffer
     lappend ::clock_tree_nets [$tree getName]
   }
 }
@@ -102,8 +105,33 @@ foreach iterm [$ring_root getITerms] {
 gather_at_tap $ring_root [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
   [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
+# The ring mux (an AO22x2) stands by the pins on the south edge, 120 um from its tap, and
+# its edge reached 122 ps there. A BUFx16f beside it drives the wire.
+set block [ord::get_db_block]
+set ring_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ring_root_driver]
+set ring_wire [odb::dbNet_create $block ring_root_wire]
+$ring_wire setSigType CLOCK
+foreach iterm [$ring_root getITerms] {
+  if {![$iterm isOutputSignal]} {
+    $iterm disconnect
+    $iterm connect $ring_wire
+  }
+}
+[$ring_driver findITerm A] connect $ring_root
+[$ring_driver findITerm Y] connect $ring_wire
+lassign [[$ring_mux findITerm Y] getAvgXY] - x y
+$ring_driver setLocation $x $y
+$ring_driver setPlacementStatus PLACED
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# The gates and buffers of the taps are fixed once legal. The legalization after the tree
+# builder had moved gates up to 60 um off the clk_core tap, and their shared input net
+# reached 160 ps of clock slew at SS.
+foreach inst $::tap_cells {
+  $inst setPlacementStatus FIRM
+}
 puts "Clock trees from the taps: [join $::clock_tree_nets {, }]"
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tree_nets}"
