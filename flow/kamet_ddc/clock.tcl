@@ -191,10 +191,12 @@ estimate_parasitics -placement
 # pin and the branches compare directly.
 set arrivals [flow::report_clock_branches]
 set branch_mean [dict create]
+set branch_latest [dict create]
 dict for {key times} $arrivals {
   lassign $key branch kind
   if {$kind eq "reg"} {
     dict set branch_mean $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set branch_latest $branch [tcl::mathfunc::max {*}$times]
   }
 }
 
@@ -202,8 +204,8 @@ dict for {key times} $arrivals {
 # Each SRAM gets a branch of its own from its gate at the tap: a chain of BUFx16f repeaters
 # at most SRAM_CLOCK_STEP um apart, out along the row's foot and up the channel to a
 # buffer beside the pin. BUFx4 pads ahead of that last buffer then bring the pin to
-# SRAM_CLOCK_ADVANCE ps ahead of its branch's registers, which cuts the hold buffers on
-# its inputs. The pads stand beside the pin, since the tap is crowded and pads spread
+# SRAM_CLOCK_ADVANCE ps ahead of its branch's mean, which cuts the hold buffers on its
+# inputs, but never more than SRAM_CLOCK_SKEW ps ahead of the branch's latest register. The pads stand beside the pin, since the tap is crowded and pads spread
 # there by legalization drove long wires. Hung on a
 # tree net through one long wire instead, the lane 0 bank's pin was estimated at 299 ps
 # and came out at 382 ps, with 300 ps of slew, once routed. Short segments keep the
@@ -273,9 +275,11 @@ foreach pass {1 2} {
   estimate_parasitics -placement
   foreach chain $sram_chains {
     lassign $chain name pin net repeaters index
-    set target [expr {[dict get $branch_mean [flow::clock_branch $pin]] - $::env(SRAM_CLOCK_ADVANCE)}]
+    set branch [flow::clock_branch $pin]
+    set target [expr {max([dict get $branch_mean $branch] - $::env(SRAM_CLOCK_ADVANCE),
+                          [dict get $branch_latest $branch] - $::env(SRAM_CLOCK_SKEW))}]
     set latency [pin_latency $pin]
-    set count [expr {max(0, int(floor(($target - $latency) / $pad_step)))}]
+    set count [expr {max(0, int(round(($target - $latency) / $pad_step)))}]
     if {$pass == 2} {
       puts [format "%-36s %d repeaters, %6.1f ps (target %6.1f)" $name $repeaters $latency $target]
     }

@@ -82,6 +82,9 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_ADVANCE = 30
+# The SRAMs stand at most this far (ps) ahead of their branch's latest register at
+# placement, which leaves 30 ps of the 80 ps skew limit for routing
+export SRAM_CLOCK_SKEW = 50
 # Largest spacing (um) of the repeaters on an SRAM clock branch (clock.tcl)
 export SRAM_CLOCK_STEP = 80
 # A clock pin further than this (um) from its tree net's driver gets a buffer beside it (clock.tcl)

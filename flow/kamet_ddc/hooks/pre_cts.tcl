@@ -40,7 +40,6 @@ foreach clock [sta::all_clocks] {
 # shallow trees at the tap once they stand.
 set ::tap_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set ::clock_tree_nets {}
-set ::tap_cells {}
 
 proc gather_at_tap {net x y} {
   set block [ord::get_db_block]
@@ -64,7 +63,6 @@ proc gather_at_tap {net x y} {
   foreach gate $gates {
     $gate setLocation [flow::to_dbu $x] [flow::to_dbu $y]
     $gate setPlacementStatus PLACED
-    lappend ::tap_cells $gate
     gather_at_tap [[$gate findITerm GCLK] getNet] $x $y
   }
   if {[llength $registers] > 0} {
@@ -80,7 +78,6 @@ proc gather_at_tap {net x y} {
     }
     $buffer setLocation [flow::to_dbu $x] [flow::to_dbu $y]
     $buffer setPlacementStatus PLACED
-    lappend ::tap_cells $buffer
     lappend ::clock_tree_nets [$tree getName]
   }
 }
@@ -89,6 +86,16 @@ proc gather_at_tap {net x y} {
 # global placement left a box free (hooks/pre_place.tcl).
 set core_mux [lindex [flow::find_insts u_clocking.u_mux_core.*] 0]
 gather_at_tap [[$core_mux findITerm Y] getNet] {*}[flow::core_tap]
+
+# Root gates
+# Each root gate drives its tap buffer, the SRAM branches and the enable gates of synthesis,
+# which the tree builder moves out towards their registers. The RTL's ICGx2 reached 150 ps
+# of clock slew there at SS in a full run, so the flow sizes the four gates up to the
+# kit's strongest gate of the same function.
+set root_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+foreach gate [flow::find_insts u_clocking.u_gate_*.u_icg] {
+  $gate swapMaster $root_gate
+}
 
 # The ring_clk tap stands at the middle of the ring node's registers.
 set ring_mux [lindex [flow::find_insts u_clocking.u_mux_ring.*] 0]
@@ -127,11 +134,5 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
-# The gates and buffers of the taps are fixed once legal. The legalization after the tree
-# builder had moved gates up to 60 um off the clk_core tap, and their shared input net
-# reached 160 ps of clock slew at SS.
-foreach inst $::tap_cells {
-  $inst setPlacementStatus FIRM
-}
 puts "Clock trees from the taps: [join $::clock_tree_nets {, }]"
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::clock_tree_nets}"
