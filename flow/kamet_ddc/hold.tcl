@@ -18,11 +18,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 switch $::env(HOLD_MODE) {
   func {
-    # scan_mode and scan_en are held low here, as sign-off holds them in func. Left free,
-    # they had every scan input timed for hold between the functional clocks: 4,700 of
-    # the 5,900 endpoints under the margin in a full run, most of them shift paths that
-    # scan_clk times on one tree in the shift pass.
-    unset -nocomplain ::env(SDC_TEST_INPUTS)
     read_sdc $::env(FLOW_SDC)
   }
   shift {
@@ -34,6 +29,7 @@ switch $::env(HOLD_MODE) {
 }
 estimate_parasitics -placement
 flow::report_clock_slack fast min
+flow::report_hold_classes fast $::env(HOLD_SLACK_MARGIN)
 
 # The repair stops with an error once its buffers reach a share of the cells (20% by
 # default). A trial tree with late SRAM clocks needed 9,929 hold buffers in func, 20% of
@@ -48,6 +44,7 @@ global_connect
 estimate_parasitics -placement
 flow::report_clock_slack fast min
 flow::report_cell_kinds "Cells after hold repair in $::env(HOLD_MODE)"
+flow::report_hold_buffers "Hold buffers after $::env(HOLD_MODE)"
 flow::report_vt_mix
 
 write_db $::env(RESULTS_DIR)/$::env(HOLD_OUTPUT).odb

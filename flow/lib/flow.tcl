@@ -359,3 +359,104 @@ proc flow::finish_checks {title} {
   }
   puts "$title: all passed"
 }
+
+# Unit of an instance or pin name: the first level, with the lane index folded
+proc flow::unit_of {name} {
+  set name [string map {\\ {}} $name]
+  if {![string match *.* $name] && ![string match */* $name]} {
+    return top
+  }
+  return [regsub {\[[0-9]+\]} [lindex [split $name ./] 0] {[*]}]
+}
+
+# Kind of a hold endpoint: the SRAM, a scan input, another register pin or a port
+proc flow::endpoint_kind {pin} {
+  if {[get_cells -quiet -of_objects $pin] eq ""} {
+    return port
+  }
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    return sram
+  }
+  return [get_property $pin lib_pin_name]
+}
+
+# Hold endpoints under the margin (ps) at one corner, by launch clock, capture clock, unit
+# and endpoint kind, with the delay that each class lacks
+proc flow::report_hold_classes {corner margin} {
+  set classes [dict create]
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                  -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set endpoint [get_property $path endpoint]
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    set key [list [expr {$launch eq "" ? "-" : [get_name $launch]}] \
+      [expr {$capture eq "" ? "-" : [get_name $capture]}] \
+      [flow::unit_of [get_full_name $endpoint]] [flow::endpoint_kind $endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $classes $key]} {
+      dict set classes $key [list 0 0.0 $slack]
+    }
+    lassign [dict get $classes $key] count lacking worst
+    dict set classes $key [list [incr count] [expr {$lacking + $margin - $slack}] [expr {min($worst, $slack)}]]
+  }
+  set rows [lsort -real -decreasing -index 5 [lmap {key value} $classes {concat $key $value}]]
+  set total_count 0
+  set total_lacking 0.0
+  puts [format "\nHold endpoints under %s ps at %s" $margin $corner]
+  puts [format "%-9s %-9s %-18s %-5s %9s %12s %10s" launch capture unit kind endpoints "lacking (ps)" "WNS (ps)"]
+  foreach row $rows {
+    lassign $row launch capture unit kind count lacking worst
+    puts [format "%-9s %-9s %-18s %-5s %9d %12.0f %10.1f" $launch $capture $unit $kind $count $lacking $worst]
+    incr total_count $count
+    set total_lacking [expr {$total_lacking + $lacking}]
+  }
+  puts [format "%-44s %9d %12.0f" total $total_count $total_lacking]
+}
+
+# Hold buffers of the repair (instances named hold*), by the unit and kind of the first
+# pin past them that is not another hold buffer (a gate of flat synthesis is in "top")
+proc flow::report_hold_buffers {title} {
+  set counts [dict create]
+  set total 0
+  foreach inst [[flow::block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    incr total
+    set net [[$inst getFirstOutput] getNet]
+    set kind ""
+    for {set depth 0} {$depth < 64 && $kind eq ""} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match hold* [$load getName]]} {
+          set next [[$load getFirstOutput] getNet]
+          continue
+        }
+        set master [[$load getMaster] getName]
+        if {[string match fakeram* $master]} {
+          set pin sram
+        } elseif {[regexp {^(SDF|DFF|ICG)} $master]} {
+          set pin [[$iterm getMTerm] getName]
+        } else {
+          set pin logic
+        }
+        set kind [list [flow::unit_of [$load getName]] $pin]
+        break
+      }
+      if {$kind eq "" && ($next eq "" || $next eq "NULL")} {
+        set kind [list top port]
+      }
+      set net $next
+    }
+    dict incr counts $kind
+  }
+  puts "\n$title: $total hold buffers"
+  puts [format "%-18s %-5s %8s" unit kind buffers]
+  foreach {key count} [lsort -stride 2 -integer -decreasing -index 1 $counts] {
+    puts [format "%-18s %-5s %8d" {*}$key $count]
+  }
+}
