@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work before any design work, by
 reviewers who had no part in it. A second reading of the plan added cases S1 to S5. The
 change to eight bins (A1) was later reviewed in the same way, against the RTL, the model
-and the full run of commit 9d5965d, which added cases B1 to B4. Each row gives the failing
+and the full run of commit 9d5965d, which added cases B1 to B5. Each row gives the failing
 case, its severity, the fix that the specification now holds, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument.
 
@@ -196,6 +196,20 @@ covers it. Bench runs are named by their ``+test`` argument.
      - ``frame_sync``: spacings 19, 20, 27 and 28 against the model. The model gives
        offsets 7, 8, 11, 12, 15, 16, 19 and 20 for bins 0 to 7 at both mark phases, as
        the specification states, and bin 7 holds its old gain through a 20-sample frame
+   * - B5
+     - Frame marks on every first or second sample restart the round at every ``clk_q``
+       edge. The round then never reaches slot 1, so a pending coefficient read never
+       completes and the ring node refuses every later transfer, although the
+       specification says that a round cut short still serves the ring slots. The case
+       does not depend on the bin count. It was found by reading the gain engine's RTL
+       and has not been simulated.
+     - serious
+     - Open. The fix belongs in the gain engine's slot counter (a restart that keeps
+       slot 1 when a read is pending) or in the specification (a least mark spacing for
+       ring reads), and needs a bench run with marks one and two samples apart and a
+       coefficient read pending.
+     - none; no bench run was found that sends marks one or two samples apart while a
+       ring read is pending
 
 The budgets below were recomputed at eight bins and hold:
 
