@@ -91,8 +91,9 @@ Known weaknesses:
 - No hold or slew ECO runs on the routed database. One was tried on the tap-tree run
   (`runs/tap_tree.rst`): the detailed router rerouted every net and was stopped, so the
   last fixes are made before routing and need a full run.
-- The flow's stages rerun by file dates (ORFS), not by content, so a new checkout reruns
-  every stage.
+- A flow step reruns when the content of what it reads changes, as its stamp in
+  `build/flow/stamps` records it. A change to `config.mk` reruns every step from synthesis,
+  and the platform's libraries and variables set in the environment are not stamped.
 - The `views` target has not been run, and its timing views are written from the
   constraints with `set_driving_cell`, which counts the clock port's driver into every
   arc.
@@ -110,6 +111,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC, in `build/views` |
 | `make cases` | the bench's vector cases, written by the reference model |
+| `make flow-status` | each flow step as current or stale, and why, without running it |
+| `make flow-adopt` | stamps the results already in `build/flow` without running them, trusting that they came from this checkout |
 
 `build/` holds every result and is never committed.
 
