@@ -22,7 +22,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_BLOCK)/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place cts grt route final ci-place floorplan-check flow-report clock-report \
+.PHONY: synth floorplan place cts grt route eco final ci-place floorplan-check flow-report clock-report \
   flow-status flow-adopt
 
 # Stamps
@@ -33,7 +33,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 # targets, which run unconditionally, because ORFS's own date checks would rerun a stage
 # after every checkout and miss changed hook scripts, which it does not track.
 FLOW_STAMPS = $(FLOW_WORK)/stamps
-FLOW_STEPS = synth floorplan place cts hold_func hold_shift grt route final
+FLOW_STEPS = synth floorplan place cts hold_func hold_shift grt route eco final
 BLOCK_DIR = flow/$(FLOW_BLOCK)
 SDC_HELPERS = /opt/signoff/sdc.tcl
 
@@ -145,18 +145,35 @@ grt_run = $(ORFS) CORNERS=slow SKIP_BUFFER_REMOVAL=1 do-5_1_grt
 grt: cts
 	@$(call run_step,grt)
 
+# Detailed route and fill cells. ORFS's copy to 5_route is left to the ECO step.
 route_settings = $(STAMP_THREADS)
 route_reads = 5_1_grt.odb 5_1_grt.sdc
-route_writes = 5_3_fillcell.odb 5_route.odb 5_route.sdc
-route_run = $(ORFS) CORNERS=slow do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route_writes = 5_3_fillcell.odb
+route_run = $(ORFS) CORNERS=slow do-5_2_route do-5_3_fillcell
 route: grt
 	@$(call run_step,route)
+
+# ECO on the routed database: hold at the fast corner, then setup at the slow one. Its
+# result becomes 5_route, which ORFS's fill and final report read. The inputs take in
+# every constraint and library file, whichever the script reads.
+ECO_RUN = $(ORFS) RUN_SCRIPT=$(FLOW_ROOT)/$(BLOCK_DIR)/eco.tcl run
+eco_inputs = $(BLOCK_DIR)/eco.tcl flow/lib/*.tcl constraints/*.sdc $(SDC_HELPERS)
+eco_settings = $(STAMP_THREADS)
+eco_reads = 5_3_fillcell.odb 5_1_grt.sdc
+eco_writes = 5_4_eco_hold.odb 5_4_eco.odb 5_route.odb 5_route.sdc
+eco_run = rm -f $(addprefix $(FLOW_RESULTS)/,$(eco_writes)) && \
+  $(ECO_RUN) CORNERS=fast ECO_MODE=hold ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco_hold RUN_LOG_NAME_STEM=5_4_eco_hold && \
+  $(ECO_RUN) CORNERS=slow ECO_MODE=setup ECO_INPUT=5_4_eco_hold ECO_OUTPUT=5_4_eco RUN_LOG_NAME_STEM=5_4_eco && \
+  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+  cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+eco: route
+	@$(call run_step,eco)
 
 # Fill, the final database and the GDS
 final_reads = 5_route.odb 5_route.sdc
 final_writes = 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
 final_run = $(ORFS) CORNERS=slow do-finish do-gds
-final: route
+final: eco
 	@$(call run_step,final)
 
 # Placed database with clean constraints, legal macros and connected supplies
