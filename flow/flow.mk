@@ -12,11 +12,12 @@ FLOW_CPUS ?= 7-14
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # The ORFS makefile is not safe in parallel, and a parallel top-level make (make ci runs
-# -j2) would pass its job slots down, so ORFS always runs one job at a time.
+# -j2) would pass its job slots down, so ORFS always runs one job at a time. Settings that
+# change results go in ORFS_SETTINGS, which the stamps hash.
+ORFS_SETTINGS = DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS = taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(FLOW_BLOCK)/config.mk \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) $(ORFS_SETTINGS)
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_BLOCK)/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -42,8 +43,8 @@ SDC_HELPERS = /opt/signoff/sdc.tcl
 FLOW_OVERRIDES = $(filter-out FLOW_% SIGNOFF_% CHECKS_% CLOCK_STAGE, \
   $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name))))
 STAMP_COMMON = --input $(BLOCK_DIR)/config.mk --tool openroad \
-  --digest 'orfs=$(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.* $(FLOW_HOME)/platforms/asap7/*.mk $(FLOW_HOME)/platforms/asap7/*.tcl' \
-  --setting 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(foreach name,$(FLOW_OVERRIDES),--setting '$(name)=$($(name))')
+  --digest 'orfs_scripts=$(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.* $(FLOW_HOME)/platforms/asap7/*.mk $(FLOW_HOME)/platforms/asap7/*.tcl' \
+  --setting "orfs_settings=$(ORFS_SETTINGS)" $(foreach name,$(FLOW_OVERRIDES),--setting '$(name)=$($(name))')
 
 # Placement, and every step that repairs or routes after it, repeats exactly only at one
 # thread count
@@ -170,6 +171,7 @@ eco: route
 	@$(call run_step,eco)
 
 # Fill, the final database and the GDS
+final_settings = --tool klayout
 final_reads = 5_route.odb 5_route.sdc
 final_writes = 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
 final_run = $(ORFS) CORNERS=slow do-finish do-gds

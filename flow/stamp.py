@@ -11,7 +11,7 @@ import subprocess
 import sys
 
 CURRENT, STALE, ERROR = 0, 1, 2
-TOOL_VERSION = {"openroad": ["openroad", "-version"], "yosys": ["yosys", "-V"]}
+TOOL_VERSION = {"openroad": ["openroad", "-version"], "yosys": ["yosys", "-V"], "klayout": ["klayout", "-v"]}
 
 
 class StampError(Exception):
