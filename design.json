@@ -27,7 +27,7 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "kamet_ddc_tb",
-    "files": ["tb/kamet_ddc_tb.sv"],
+    "files": ["tb/kamet_ddc_tb_sram.sv", "tb/kamet_ddc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",

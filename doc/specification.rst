@@ -150,6 +150,19 @@ field. The oldest word that any bin reads is written 256 word periods before it 
 overwritten, so the whole range is valid. Higher register bits are not stored, so a
 written delay of 1,024 or more acts as its value modulo 1,024.
 
+**Chip enable.** A bank's SRAM is enabled only for the three accesses of the table. Count
+the rising edges of its clock as ``e``, with ``e = 0`` at S edge 0. Chip enable is then
+high exactly when ``e mod 4`` is 1, 2 or 3, and write enable is high with it exactly when
+``e mod 4`` is 1. Chip enable is low at ``e = 0`` and in the unused slot of every word
+period, so the first access after reset is the write of the dummy word 255 at ``e = 1``.
+The SRAM clock is the sample datapath clock, so in idle it stops, and the schedule resumes
+where it stopped. While the datapath runs without a break, ``e`` is the S edge number.
+
+The enables are registered one S edge ahead of the access. At the first SRAM clock edge at
+which the core reset is in effect (see Resets), the SRAM still makes the access that the
+schedule gives it. From the second such edge up to and including S edge 0, chip enable is
+low, so the SRAM is neither read nor written during a core reset.
+
 **Fill mask.** After reset the SRAM holds whatever it held before. A saturating counter of
 samples since reset marks every sample older than sample 0 as unwritten, and a bin whose
 sample is unwritten contributes zero. Stale SRAM contents therefore never reach the
@@ -424,6 +437,13 @@ have no reset pins. Pipeline data registers that flush within 16 S edges have no
        node leaves reset
 
 Both clocks must run during either reset.
+
+The two synchronizer flops and the two tree registers put four core edges between
+``rst_n`` and the logic. If core edge ``k`` is the first to sample a new level of
+``rst_n``, the core logic sees the reset asserted, or released, from core edge ``k + 4``
+on. S edge 0 is the first S edge at or after core edge ``k + 4`` of the release. Note that
+``rst_n`` is asynchronous, so in silicon ``k`` is only known to within one core edge. A
+testbench that changes ``rst_n`` between core edges can count exactly.
 
 **Core reset alone.** The configuration, idle state, history fill and gain engine return
 to their reset values. The port registers take no sample and ``m_axis_tvalid`` is low.

@@ -15,8 +15,10 @@ synth = "build/flow/results/asap7/kamet_ddc/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/kamet_ddc/base/$stage.odb"
 gds = "build/flow/results/asap7/kamet_ddc/base/6_final.gds"
 
+# own simulation model, which also checks the history banks' access schedule (Specification, History)
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
 
 [[mode]]
 name = "func"

@@ -53,6 +53,7 @@
   string test_name = "";
 
   function automatic void finish_run();
+    check_sram_schedule();
     $display("%s: %0d comparisons, %0d failed checks, at %0.1f ns", test_name, comparisons, failures, $realtime);
     if (failures == 0 && comparisons > 0)
       $display("BENCH PASS");
@@ -72,6 +73,22 @@
 
   function automatic void note(string message);
     $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // The SRAM model checks the history banks' schedule at its pins and leaves its findings here.
+  function automatic void check_sram_schedule();
+    while (kamet_ddc_tb_sram::messages.size() > 0) begin
+      failures++;
+      $display("[%0.3f ns] error: %s", $realtime, kamet_ddc_tb_sram::messages.pop_front());
+    end
+    if (kamet_ddc_tb_sram::banks != NUM_BINS / 2 || kamet_ddc_tb_sram::checked_edges == 0) begin
+      failures++;
+      $display("[%0.3f ns] error: the SRAM schedule check found %0d history banks (expected %0d) and checked %0d edges",
+               $realtime, kamet_ddc_tb_sram::banks, NUM_BINS / 2, kamet_ddc_tb_sram::checked_edges);
+    end else begin
+      note($sformatf("history SRAM schedule: %0d edges checked in %0d banks", kamet_ddc_tb_sram::checked_edges,
+                     kamet_ddc_tb_sram::banks));
+    end
   endfunction
 
   // arithmetic

@@ -146,6 +146,19 @@
     end
   end
 
+  // Core reset as the registers see it. A level of rst_n sampled at core edge k is in effect
+  // from edge k + 4, after two synchronizer flops and two tree registers.
+  logic [3:0] reset_taps = 0;
+
+  always @(posedge clk_core)
+    reset_taps <= {reset_taps[2:0], !rst_n};
+
+  always @(negedge clk_core) begin
+    kamet_ddc_tb_sram::core_reset = reset_taps[3];
+    while (kamet_ddc_tb_sram::messages.size() > 0)
+      fail(kamet_ddc_tb_sram::messages.pop_front());
+  end
+
   always @(negedge clk_core) begin
     core_cycle++;
     s_edge = divider_known && !divider_load && divider_count[0];
