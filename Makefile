@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci ci-function ci-flow bench mutants coverage early signoff cases views clean
+.PHONY: all ci ci-function ci-flow bench mutants coverage early signoff cases views views-check clean
 
 all: ci
 
@@ -45,29 +45,102 @@ ci-flow:
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-# every level from a clean checkout to GDS, then the sign-off and the project's own checks;
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-# The own checks run whatever the verdict, and the target fails if either failed.
+# every level from a clean checkout to GDS, then the sign-off, the project's own checks and
+# the hand-off views with their read-back check; SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv
+# Everything after the sign-off runs whatever the verdict, and the target fails if any failed.
 SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(SIGNOFF_OUT)
 
-# hand-off views, one timing view per session and corner
+# Hand-off views, from the final database and the sign-off run's layout export and
+# parasitics. They depend on those files alone, so no flow stage runs for them.
 VIEWS := $(BUILD)/views
-views: final
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner && \
-	  cp $(FLOW_RESULTS)/$(DESIGN)_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+VIEWS_RUN := $(SIGNOFF_OUT)/full
+VIEWS_NETLIST := $(VIEWS_RUN)/layout/final.v
+VIEWS_CORNERS := SS TT FF
+VIEWS_THREADS ?= 2
+VIEWS_STA = sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_LOG = $(VIEWS)/logs
+
+# Port conditions of the timing models: every input at one transition (ps) with no
+# driving cell, outputs into the func SDC's load (fF). The read-back check holds each
+# model to the flat routed block within the tolerance (ps).
+VIEWS_INPUT_TRANSITION := 20
+VIEWS_LOAD := 4
+VIEWS_TOLERANCE := 1
+VIEWS_PORTS = INPUT_TRANSITION=$(VIEWS_INPUT_TRANSITION) OUTPUT_LOAD=$(VIEWS_LOAD) SDC=constraints/$(DESIGN)_func.sdc
+
+VIEWS_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_func_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+views: $(VIEWS_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(VIEWS_NETLIST)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_RUN)/parasitics/%.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL_ODB) scripts/views_lef.tcl
+	@mkdir -p $(VIEWS_LOG)
+	ODB=$< OUTPUT=$@ openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_lef.tcl \
+	  > $(VIEWS_LOG)/lef.log 2>&1 || { tail -20 $(VIEWS_LOG)/lef.log; rm -f $@; exit 1; }
+
+# One corner a session: with several loaded, a model's arcs mix the corners. Each
+# session also writes the corner's early model (_early.lib), for hold.
+$(VIEWS)/$(DESIGN)_func_%.lib: $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/%.spef constraints/$(DESIGN)_func.sdc \
+    scripts/views_design.tcl scripts/views_corner.tcl scripts/views_liberty.tcl
+	@mkdir -p $(VIEWS_LOG)
+	CORNER=$* NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_RUN)/parasitics/$*.spef OUTPUT=$@ $(VIEWS_PORTS) \
+	  $(VIEWS_STA) scripts/views_liberty.tcl > $(VIEWS_LOG)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG)/liberty_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/SS.spef \
+    scripts/views_design.tcl scripts/views_sdc.tcl
+	@mkdir -p $(VIEWS_LOG)
+	MODE=$* NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_RUN)/parasitics/SS.spef OUTPUT=$@ \
+	  $(VIEWS_STA) scripts/views_sdc.tcl > $(VIEWS_LOG)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG)/sdc_$*.log; rm -f $@; exit 1; }
+
+# Read-back check of the views: LEF against the floorplan, each model against flat timing
+# of the hand-off netlist with that corner's SPEF, each SDC read alone. Every part runs,
+# and the target fails at the end if one failed. The port table is port_timing.txt.
+VIEWS_CHECK := $(VIEWS)/check
+views-check: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_CHECK)
+	@set -o pipefail; status=0; rm -f $(VIEWS_CHECK)/*.txt; \
+	LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
+	  openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_check_lef.tcl 2>&1 \
+	  | grep -E '^lef: |rror' | tee $(VIEWS_CHECK)/lef.txt || status=1; \
+	for corner in $(VIEWS_CORNERS); do \
+	  settings="CORNER=$$corner NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef $(VIEWS_PORTS) \
+	    FLAT=$(VIEWS_CHECK)/flat_$$corner.tsv MODEL=$(VIEWS)/$(DESIGN)_func_$$corner.lib \
+	    TABLE=$(VIEWS_CHECK)/port_timing_$$corner.txt TOLERANCE=$(VIEWS_TOLERANCE)"; \
+	  env $$settings SIDE=flat $(VIEWS_STA) scripts/views_check_timing.tcl > $(VIEWS_CHECK)/flat_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK)/flat_$$corner.log; status=1; continue; }; \
+	  env $$settings SIDE=model $(VIEWS_STA) scripts/views_check_timing.tcl 2>&1 \
+	    | grep -E '^views |rror' | tee $(VIEWS_CHECK)/model_$$corner.txt || status=1; \
+	done; \
+	for mode in func shift; do \
+	  MODE=$$mode SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc NETLIST=$(VIEWS)/$(DESIGN).v \
+	    $(VIEWS_STA) scripts/views_check_sdc.tcl 2>&1 | grep -E '^sdc |rror' | tee $(VIEWS_CHECK)/sdc_$$mode.txt || status=1; \
+	done; \
+	cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/port_timing_$(corner).txt) > $(VIEWS)/port_timing.txt 2>/dev/null || status=1; \
+	cat $(VIEWS_CHECK)/lef.txt $(VIEWS_CHECK)/model_*.txt $(VIEWS_CHECK)/sdc_*.txt > $(VIEWS)/views_check.txt; \
+	if [ $$status -ne 0 ]; then echo "views-check: FAIL"; exit 1; fi; \
+	echo "views-check: PASS"
