@@ -19,7 +19,7 @@ set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command plain_$command
   proc $command {args} [string map [list COMMAND $command] {
-    set found [plain_COMMAND {*}$args]
+    set found [plain_COMMAND -quiet {*}$args]
     if {![llength $found]} {
       lappend ::unmatched "COMMAND $args"
     }
