@@ -79,7 +79,8 @@ VIEWS_TOLERANCE := 1
 VIEWS_PORTS = INPUT_TRANSITION=$(VIEWS_INPUT_TRANSITION) OUTPUT_LOAD=$(VIEWS_LOAD) SDC=constraints/$(DESIGN)_func.sdc
 
 VIEWS_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_func_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_func_$(corner).lib $(VIEWS)/$(DESIGN)_func_$(corner)_early.lib \
+    $(VIEWS)/$(DESIGN)_$(corner).spef) \
   $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 
 views: $(VIEWS_FILES)
@@ -102,13 +103,13 @@ $(VIEWS)/$(DESIGN).lef: $(FINAL_ODB) scripts/views_lef.tcl
 	  > $(VIEWS_LOG)/lef.log 2>&1 || { tail -20 $(VIEWS_LOG)/lef.log; rm -f $@; exit 1; }
 
 # One corner a session: with several loaded, a model's arcs mix the corners. Each
-# session also writes the corner's early model (_early.lib), for hold.
-$(VIEWS)/$(DESIGN)_func_%.lib: $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/%.spef constraints/$(DESIGN)_func.sdc \
+# session writes the corner's model and its early twin, for hold.
+$(VIEWS)/$(DESIGN)_func_%.lib $(VIEWS)/$(DESIGN)_func_%_early.lib: $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/%.spef constraints/$(DESIGN)_func.sdc \
     scripts/views_design.tcl scripts/views_corner.tcl scripts/views_liberty.tcl
 	@mkdir -p $(VIEWS_LOG)
-	CORNER=$* NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_RUN)/parasitics/$*.spef OUTPUT=$@ $(VIEWS_PORTS) \
-	  $(VIEWS_STA) scripts/views_liberty.tcl > $(VIEWS_LOG)/liberty_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_LOG)/liberty_$*.log; rm -f $@; exit 1; }
+	CORNER=$* NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_RUN)/parasitics/$*.spef OUTPUT=$(VIEWS)/$(DESIGN)_func_$*.lib \
+	  $(VIEWS_PORTS) $(VIEWS_STA) scripts/views_liberty.tcl > $(VIEWS_LOG)/liberty_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG)/liberty_$*.log; rm -f $(VIEWS)/$(DESIGN)_func_$*.lib $(VIEWS)/$(DESIGN)_func_$*_early.lib; exit 1; }
 
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/SS.spef \
     scripts/views_design.tcl scripts/views_sdc.tcl
