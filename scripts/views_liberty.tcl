@@ -20,8 +20,8 @@ file delete $output.tmp
 # Clock-to-output tables
 # The writer builds them from the output driver's own table with a lumped load, which at
 # SS came out 10 to 13 ps later than the timer gives the routed output with its wire. It
-# also has one table for both checks, the latest arrival, while the earliest is 17 to
-# 28 ps sooner at SS even without derates. Each point is therefore replaced by the
+# also has one table for both checks, the latest arrival, while the earliest came 18 to
+# 36 ps sooner at SS even without derates. Each point is therefore replaced by the
 # timer's arrival at the port with that load outside: the latest in the model, the
 # earliest in a second model for hold, which a chip reads as its min library.
 # OpenSTA reduces the parasitics with the loads of the first timing after read_spef, and
