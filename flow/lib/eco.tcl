@@ -1,0 +1,265 @@
+# Helpers for ECOs on the routed database (OpenROAD, on top of ORFS)
+
+namespace eval eco {}
+
+# Liberty of the session's corner, the database, wire figures and the dont-use list
+proc eco::load {odb} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# One mode's constraints. Port budgets count from this corner's mean clock arrival, as
+# sign-off takes them.
+proc eco::read_constraints {mode} {
+  set ::clock_tree_built 1
+  switch $mode {
+    func { read_sdc $::env(FLOW_SDC) }
+    shift { read_sdc [file dirname $::env(FLOW_SDC)]/kamet_ddc_shift.sdc }
+    default { error "mode '$mode' is not func or shift" }
+  }
+}
+
+# Nets that carry a wire, and nets that need one: signal and clock nets with two terms
+# or more
+proc eco::routable {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+                && [$net getITermCount] + [$net getBTermCount] > 1}]
+}
+
+proc eco::unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[eco::routable $net] && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Extracted parasitics from the platform's rules. OpenRCX annotates nothing by itself, so
+# its SPEF is written and read back. The placement estimate comes first, because the
+# resizer estimates the nets that it changes the same way. A net that an earlier pass
+# changed has no wire yet and is timed with its pin loads alone.
+proc eco::extract {spef} {
+  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  set unrouted [llength [eco::unrouted_nets]]
+  if {$unrouted > 0} {
+    puts "$unrouted nets without a wire are timed without one"
+  }
+}
+
+# Worst and total slack of every clock's endpoints, and slew and capacitance violations.
+# The fanout count is left out: OpenSTA crashes on it here.
+proc eco::report_timing {title corner delays} {
+  puts "\n== $title"
+  foreach delay $delays {
+    flow::report_clock_slack $corner $delay
+    report_worst_slack -$delay -digits 1
+    report_tns -$delay -digits 1
+  }
+  puts "max slew violations [sta::max_slew_violation_count], max capacitance violations\
+    [sta::max_capacitance_violation_count]"
+}
+
+# The pins of every routable net, with the master, origin and orientation of each pin's
+# cell. A net whose entry changes needs new wiring.
+proc eco::net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![eco::routable $net]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                       {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc eco::masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalizes only the cells that are new or resized: every other placed cell is locked for
+# the detailed placer and unlocked after it
+proc eco::legalize {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Cells added, resized and removed since the snapshot of masters, one line each
+proc eco::cell_changes {masters} {
+  set changes {}
+  set now [eco::masters]
+  dict for {name master} $now {
+    if {![dict exists $masters $name]} {
+      lappend changes [list added $name $master]
+    } elseif {[dict get $masters $name] ne $master} {
+      lappend changes [list resized $name "[dict get $masters $name] -> $master"]
+    }
+  }
+  dict for {name master} $masters {
+    if {![dict exists $now $name]} {
+      lappend changes [list removed $name $master]
+    }
+  }
+  return $changes
+}
+
+# Nets that are new or whose pins changed or moved since the snapshot of pins
+proc eco::net_changes {pins} {
+  set changed {}
+  dict for {name terms} [eco::net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $terms} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# The detailed router of this OpenROAD reads a routed net's wire back with gaps and
+# zero-length segments: on the routed block, an ECO's first iteration reported 1.2 million
+# violations and broken connectivity on nets that it had not touched. Every wire that is
+# kept is therefore shown to the router as special wiring of its net, shape for shape,
+# which the router reads as plain rectangles and routes around. The net's own wire stays
+# in the database.
+#
+# A kept wire cannot move, so a wire on M1 to M3 over a cell that a changed net reaches
+# is not kept: it would block the new pin access. Such a wire is destroyed, and its net is
+# routed again from its guides. Returns the special wires (for release_wires) and the
+# names of the nets whose wires were destroyed.
+proc eco::hold_wires {} {
+  set block [ord::get_db_block]
+  set bucket 2000
+
+  # Cells on nets without a wire, by bucket of the die
+  set clear [dict create]
+  foreach name [eco::unrouted_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set rect [list [expr {[$box xMin] - 200}] [$box yMin] [expr {[$box xMax] + 200}] [$box yMax]]
+      foreach key [eco::buckets $rect $bucket] {
+        dict lappend clear $key $rect
+      }
+    }
+  }
+
+  set held {}
+  set freed {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    set blocking 0
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {!$blocking && [$walker getNextPath $path]} {
+      while {[$walker getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [$shape getBox]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          lassign [$shape getViaXY] x y
+          lappend boxes [list $via $x $y]
+          set level [[$via getTopLayer] getRoutingLevel]
+        } else {
+          lappend boxes [list [$shape getTechLayer] {*}$rect]
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level <= 3 && [eco::overlaps_any $rect $clear $bucket]} {
+          set blocking 1
+          break
+        }
+      }
+    }
+    $walker -delete
+    if {$blocking} {
+      odb::dbWire_destroy $wire
+      lappend freed [$net getName]
+      continue
+    }
+    if {[llength [$net getGuides]] > 0} {
+      $net clearGuides
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach item $boxes {
+      odb::dbSBox_create $special {*}$item COREWIRE
+    }
+    $net setSpecial
+    lappend held $special
+  }
+  return [list $held $freed]
+}
+
+# Keys of the square buckets (side in dbu) that a rectangle {x0 y0 x1 y1} touches
+proc eco::buckets {rect side} {
+  lassign $rect x0 y0 x1 y1
+  set keys {}
+  for {set i [expr {$x0 / $side}]} {$i <= $x1 / $side} {incr i} {
+    for {set j [expr {$y0 / $side}]} {$j <= $y1 / $side} {incr j} {
+      lappend keys $i,$j
+    }
+  }
+  return $keys
+}
+
+proc eco::overlaps_any {rect clear side} {
+  lassign $rect x0 y0 x1 y1
+  foreach key [eco::buckets $rect $side] {
+    if {![dict exists $clear $key]} {
+      continue
+    }
+    foreach other [dict get $clear $key] {
+      lassign $other a0 b0 a1 b1
+      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc eco::release_wires {held} {
+  foreach special $held {
+    set net [$special getNet]
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+  }
+}
