@@ -139,6 +139,43 @@ foreach root $::clock_tree_nets {
 puts "Far clock pins: $far_pins pins more than $::env(CLOCK_FAR_PIN) um from their driver,\
   behind $far_count buffers"
 
+# Far enable gates
+# The tree builder moves the enable gates of synthesis from the tap towards their
+# registers, up to 55 um off, and the root gate then drove their wires directly: 106 ps of
+# clock slew at SS on one in a trial. The far ones share a BUFx16f beside the root gate.
+set gate_driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set gate_far_count 0
+foreach root_gate [flow::find_insts u_clocking.u_gate_*.u_icg] {
+  set net [[$root_gate findITerm GCLK] getNet]
+  lassign [[$root_gate findITerm GCLK] getAvgXY] - driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $gate_driver_master gate_far_$gate_far_count]
+  set link [odb::dbNet_create $block gate_far_net_$gate_far_count]
+  $link setSigType CLOCK
+  incr gate_far_count
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $link
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $link
+  }
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  puts "[$root_gate getName]: [llength $far] enable gates more than $::env(CLOCK_FAR_PIN) um off"
+}
+
 # Padding at the taps
 # Every tree out of a tap is padded at its root to the slowest tree of all, in steps of
 # one BUFx4 (about 20 ps at SS), rounded down so that no tree passes the slowest. The

@@ -89,9 +89,12 @@ export SRAM_CLOCK_SKEW = 50
 export SRAM_CLOCK_STEP = 80
 # A clock pin further than this (um) from its tree net's driver gets a buffer beside it (clock.tcl)
 export CLOCK_FAR_PIN = 30
-# Hold is repaired 20 ps past zero at the fast corner with placement parasitics. At 10 ps,
-# routing and the slow-corner repairs after it left misses of 4 ps.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired 5 ps past zero at the fast corner with placement parasitics, and the
+# ECO step repairs what routing leaves. At 20 ps, three quarters of the endpoints that took
+# buffers were scan inputs with less than 20 ps to find, and the repair added 7,559
+# buffers in func where 5 ps needed 2,041. A trial routed at 5 ps missed hold at FF in
+# shift by 1.3 ps at two endpoints.
+export HOLD_SLACK_MARGIN = 5
 # Slew repair works to 85% of the Liberty limit. At the full limit, the routed scan-enable
 # nets of a full run reached 331 ps at SS and 336 ps at FF against 320 ps at 23 pins.
 export SLEW_MARGIN = 15
