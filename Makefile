@@ -54,7 +54,7 @@ signoff: final
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) views-check || status=1; \
+	$(MAKE) -j4 views-check || status=1; \
 	exit $$status
 
 clean:
