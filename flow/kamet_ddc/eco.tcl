@@ -133,22 +133,30 @@ switch -glob $pass {
       read_db $::env(RESULTS_DIR)/$routed.odb
       puts "Nets to route: [llength [eco::unrouted_nets]]"
 
-      # Global routing saved guides for every net, and the database keeps them after
-      # detailed routing. The router routes every net that has guides, so a net whose
-      # wire is held (eco::hold_wires) loses its guides. A net whose wire is freed keeps
-      # them and is routed again.
-      lassign [eco::hold_wires] held freed
-      puts "Wires held: [llength $held]"
-      puts "Wires freed around the changed cells: [llength $freed]"
-      foreach name $freed {
-        puts "  $name"
+      # Every signal wire is dropped and the block is routed again from the guides that
+      # the incremental global routes left in the database. Kept wires, held as special
+      # wiring, crashed the router while it wrote its access points back (signal 11 in
+      # dbITerm::setAccessPoint) in the first full run with this step.
+      set dropped 0
+      foreach net [[ord::get_db_block] getNets] {
+        if {[eco::routable $net] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr dropped
+        }
+      }
+      puts "Wires dropped for detailed routing: $dropped"
+      if {![grt::have_routes]} {
+        error "the ECO's database has no global routes"
       }
 
-      # Detailed routing of the nets without a wire, fill and supplies
+      # Detailed routing with the route step's settings, fill and supplies
       set_thread_count $::env(NUM_CORES)
+      set arguments {}
+      append_env_var arguments OR_SEED -or_seed 1
+      append_env_var arguments OR_K -or_k 1
+      append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
       detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/${output}_maze.log -droute_end_iter 64 -verbose 1
-      eco::release_wires $held
+        -output_maze $::env(RESULTS_DIR)/${output}_maze.log -verbose 1 {*}$arguments
       set violations [detailed_route_num_drvs]
       check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
       if {![design_is_routed]} {
