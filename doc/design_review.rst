@@ -175,11 +175,13 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - None by bin count, since eight is the lowest that the statement of work accepts
        and its cell figures are estimates. The count after repair is the one to set
-       against 48,000, and it misses by 27%. Open: a cut needs a change to hold repair or
-       scan stitching, such as a smaller hold margin on scan-input endpoints or chains
-       kept within one clock branch.
-     - cell counts by kind in each full-run record; hold buffers by endpoint were read
-       from the final netlist of that run
+       against 48,000. The hold buffers were cut at their causes instead: each SRAM clock
+       pin has a branch of its own, which took the SRAM hold classes from 64,930 ps
+       lacking to 187, and hold repair works to 5 ps in place of 20, with an ECO step
+       after routing for what routing leaves. The buffers fell from 11,130 to about
+       2,100. Chains kept within one clock branch were not tried.
+     - hold classes before and after in ``trial_sram_branches.rst``; cell counts by kind
+       in each full-run record
    * - B4
      - The specification said that marks at least 2R (20) samples apart update every bin
        in every frame. Bin 7 takes its restarted gain from output ``m + 20``, so in a

@@ -408,10 +408,28 @@ The hand-off views are built from the routed database of a full run by ``make vi
 
 The Liberty models are written without a driving cell on the clock ports, so each clock
 arc starts from the edge that the chip delivers at the pin, and the block's insertion
-delay is inside the arcs. They cover ``func`` only. ``shift`` is timed with the netlist,
-the SPEF and the ``shift`` constraints. The views check compares each model with a
-timing run of the routed netlist and its SPEF at the same corner, with the same input
+delay is inside the arcs. Every input, the clocks included, is taken at a 20 ps
+transition, and every output drives 4 fF. The models carry no derates, so the chip
+applies its own. They cover ``func`` only. ``shift`` is timed with the netlist, the SPEF
+and the ``shift`` constraints. The views check compares each model with a timing run of
+the routed netlist and its SPEF at the same corner, to within 1 ps, with the same input
 transition at every port.
+
+Each corner has two models. ``kamet_ddc_func_CORNER.lib`` holds the latest arrivals and
+``kamet_ddc_func_CORNER_early.lib`` the earliest, which must be read as the minimum
+library (``read_liberty -min``). The earliest clock-to-output is 18 to 36 ps sooner than
+the latest at SS (11 to 18 ps at FF), so a late model alone would hide that much hold at
+the chip. The divided clocks are made inside the block, so the sample ports are modelled
+against ``clk_core`` at its pin. The block samples them on every second core edge
+(``clk_s``), which the chip's constraints must state as a multicycle of two core periods
+on those paths. The chip should time the models with propagated clocks: with ideal clocks
+OpenSTA subtracts the model's clock tree delay from its arcs.
+
+The LEF obstructs M1 to M7 over the whole die and has no antenna figures. Copies must be
+placed with their origin on a 0.576 um grid, the common multiple of the M3 to M7 track
+pitches. In a trial top of two copies, a copy placed at a 20 um offset left the router
+no access point for ``clk_core``. Two copies 8 um apart on the grid routed with no
+violation in OpenROAD, against this abstract only and not against the merged GDS.
 
 Typical-only SRAM model
 -----------------------
