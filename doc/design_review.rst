@@ -193,8 +193,9 @@ covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The specification (Gain engine) says that every bin restarts once a frame at 2R,
        and that the last bin's restarted gain shows inside its own frame only from
-       2R + 1 samples. Open: the model's check should recompute the outputs within 2R of
-       a mark from the per-bin offsets, and the comment be corrected.
+       2R + 1 samples, and the comment in ``make_cases.py`` is corrected. Open: the
+       model's check should recompute the outputs within 2R of a mark from the per-bin
+       offsets.
      - ``frame_sync``: spacings 19, 20, 27 and 28 against the model. The model gives
        offsets 7, 8, 11, 12, 15, 16, 19 and 20 for bins 0 to 7 at both mark phases, as
        the specification states, and bin 7 holds its old gain through a 20-sample frame

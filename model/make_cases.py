@@ -362,8 +362,8 @@ def frame_sync():
     frame(1)
     frame(80)
 
-    # runs just below and at the shortest spacing that reaches the last bin's slot, then around
-    # the spacing of 2R + 8 that the specification names for updating every bin
+    # runs just below and at the shortest spacing that reaches the last bin's slot (2R), then
+    # two spacings well past 2R + 1, from which the last bin's restart shows in its own frame
     for spacing in (2 * ROUND - 1, 2 * ROUND, 2 * ROUND + 7, 2 * ROUND + 8):
         for _ in range(4):
             frame(spacing)
