@@ -10,8 +10,10 @@ if {$eco_mode ni {hold setup}} {
   error "ECO_MODE is '$eco_mode', not hold or setup"
 }
 set delays [expr {$eco_mode eq "setup" ? {max min} : {min}}]
-# Slack (ps) that the repairs work to
-set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0}]
+# Slack (ps) that the repairs work to. The block is routed again after a repair, and in
+# the first full run with this step a hold repair to 0 ps came back at -0.3 ps, so hold
+# keeps 3 ps.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 3}]
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set pass [expr {[env_var_exists_and_non_empty ECO_PASS] ? $::env(ECO_PASS) : "stage"}]
 
@@ -53,7 +55,10 @@ switch -glob $pass {
     global_route -start_incremental
 
     if {$eco_mode eq "setup" && $pass eq "func"} {
-      repair_design_helper
+      # Slew and capacitance are repaired to their limits here, not to the flow's
+      # SLEW_MARGIN: two nets between 85% and 100% of the slew limit had otherwise cost a
+      # second routing of the block.
+      repair_design -verbose
       repair_timing -setup -setup_margin $setup_margin -verbose
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
