@@ -10,28 +10,31 @@ history of earlier runs.
 What was run
 ------------
 
-The figures are those of the full run of commit 9d5965d. A fresh clone of that commit
-with an empty build folder ran one command:
+The figures are those of the release run of commit b72d2d2. A fresh clone with an empty
+build folder ran one command:
 
 .. code-block:: text
 
    make signoff SIGNOFF_FLAGS=--record
 
-with ``SIGNOFF_CORES=8 FLOW_CPUS=7-14 FLOW_THREADS=8`` for the machine. It builds the
-flow from synthesis to GDS (synthesis, floorplan in the frozen die, placement with scan
-stitching, clock tree with clock taps, hold repair at FF in ``func`` and then in
-``shift``, global and detailed routing, fill and GDS), then runs
-``signoff run signoff/kamet_ddc.toml --record`` on the result, and then the project's
-own checks (``make checks``). It took 1 h 29 min. Sign-off gave SIGNOFF PASS, with 28
-checks passed and six that had nothing to judge. The own ``clock-tree`` check failed on
-the ``clk_s`` skew, so the command ended with an error, and the design is therefore not
-signed off. The run record "Full run of 9d5965d: SIGNOFF PASS" has the tool's lines, and
-the run table ("Runs") places it among the earlier runs.
+with ``SIGNOFF_CORES=8 FLOW_CPUS=0-7 FLOW_THREADS=8`` for the machine. It builds the flow
+from synthesis to GDS (synthesis, floorplan in the frozen die, placement with scan
+stitching, clock tree with clock taps and SRAM branches, hold repair at FF in ``func``
+and then in ``shift``, global and detailed routing, the ECO step, fill and GDS), then
+runs ``signoff run signoff/kamet_ddc.toml --record`` on the result, the project's own
+checks (``make checks``), and builds and reads back the hand-off views
+(``make views-check``). The clone started at commit da957d0; the ECO step crashed there,
+its script was changed twice, and the clone was brought to b72d2d2 and the command run
+again. The stamps showed every step up to routing current, so the second command ran the
+ECO step and everything after it, in 78 minutes. It ended with exit status 0: SIGNOFF
+PASS, with 28 checks passed and six that had nothing to judge, every own check passed,
+and the views check passed. The run record "Release run of b72d2d2" has the tool's
+lines, and the run table ("Runs") places it among the earlier runs.
 
 CI runs ``.ci/run`` on every landing. It checks that the tools are installed and runs
 ``make ci``: lock, design, bench, coverage and mutants on the RTL, beside the flow
 through placement, ``signoff run --early`` on the placed database in both modes and the
-floorplan check.
+floorplan check. On b72d2d2 it passed in 19 minutes with an empty ``HOME``.
 
 .. list-table:: Tools
    :header-rows: 1
@@ -61,7 +64,7 @@ OpenROAD, Yosys and signoff versions. The flow scripts carry no version of their
 Targets
 -------
 
-.. list-table:: Targets against the full run of commit 9d5965d
+.. list-table:: Targets against the release run of commit b72d2d2
    :header-rows: 1
    :widths: 30 22 34 14
 
@@ -71,49 +74,49 @@ Targets
      - status
    * - setup in ``func``, SS / TT / FF
      - 0 at 941.2 ps, 3% uncertainty
-     - +14.2 / +188.4 / +214.8 ps
+     - +19.9 / +200.7 / +221.6 ps
      - met
    * - hold in ``func``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +18.8 / +10.6 / +1.1 ps
+     - +16.0 / +7.6 / +2.8 ps
      - met
    * - setup in ``shift``, SS / TT / FF
      - 0 at 10 ns
-     - +882.0 / +901.2 / +910.9 ps
+     - +882.3 / +901.3 / +910.9 ps
      - met
    * - hold in ``shift``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +18.8 / +10.6 / +1.1 ps
+     - +16.0 / +7.6 / +2.2 ps
      - met
    * - port budgets
      - 850, 750, 470 ps, ring 9 ns
-     - applied at every corner, and port registers at most 27.6 ps from the mean arrival
-       (``clk_s``, SS)
+     - applied at every corner, and port registers at most 26.2 ps from the mean arrival
+       (``clk_core``, SS)
      - met
    * - clock slew at register pins, TT
      - 60 ps
-     - 31.8 ps
+     - 34.2 ps
      - met
-   * - clock slew at every clock pin, SS (own check)
-     - none set in the constraints
-     - 299.7 ps at the lane 0 SRAM clock pin
-     - not judged
+   * - clock slew at every pin of the clock trees, SS, TT and FF (own check)
+     - 100 ps, set in both SDCs
+     - 93.3 ps at SS, at an enable gate of the sample datapath
+     - met
    * - data slew, capacitance
      - 320 ps, Liberty capacitance
-     - 255.3 ps, worst pin 20.85 of 23.04 fF
+     - 291.4 ps, worst pin 20.84 of 23.04 fF
      - met
    * - insertion delay at SS (own check)
      - 350 ps ``clk_core``, 420 ps divided
-     - 328.1 ps (``root``), 382.3 ps (``sample_datapath``)
+     - 271.5 ps (``root``), 294.0 ps (``sample_datapath``)
      - met
    * - skew within a domain, SS / FF (own check)
      - 80 ps
-     - ``clk_s`` 117.4 / 112.9, ``clk_core`` 46.2 / 31.2, ``clk_q`` 69.2 / 77.8,
-       ``ring_clk`` 26.7 / 22.6 ps
-     - not met (``clk_s``)
+     - ``clk_s`` 68.9 / 46.5, ``clk_core`` 39.1 / 29.5, ``clk_q`` 51.0 / 31.2,
+       ``ring_clk`` 32.5 / 27.9 ps
+     - met
    * - skew at crossings, SS / FF (own check)
      - 80 ps
-     - 52.2 / 45.2 ps
+     - 30.1 / 21.2 ps
      - met
    * - throughput (bench ``workload``)
      - 2 core cycles an output
@@ -129,15 +132,15 @@ Targets
      - met
    * - mutants
      - 85% of all, 70% of control
-     - 96.7% (29 of 30), 100% (20 of 20)
+     - 100% (30 of 30), 100% (20 of 20)
      - met
    * - idle power against full load (own check)
      - 15% of standard-cell power
-     - 8.4%
+     - 8.6%
      - met
    * - SLVT share (own check)
      - 32% of cells
-     - 10.4%
+     - 12.1%
      - met
    * - scan shift through every chain (own check)
      - no wrong bit
@@ -149,7 +152,8 @@ Targets
      - met
    * - cells
      - about 48,000 placed, ceiling 96,000
-     - 47,914 at placement with taps, 42,547 logic cells after synthesis
+     - 48,190 placed at sign-off (47,914 at placement, 2,097 hold buffers before
+       routing and 66 in the ECO), 42,547 logic cells after synthesis
      - met
    * - starting utilization, aspect
      - 53%, 1.4:1
@@ -161,7 +165,7 @@ Targets
      - met
    * - static IR drop
      - 2% per rail
-     - 0.39% ``VDD``, 0.39% ``VSS``
+     - 0.40% ``VDD``, 0.38% ``VSS``
      - met (estimate)
    * - routing layers
      - M1 to M7, supply pins on M7
@@ -187,16 +191,15 @@ Targets
 Not run, and estimates
 ----------------------
 
-* The hand-off views were not built in this run.
 * The floorplan check runs in CI and not in ``make signoff``. The utilization and outline
-  above come from the run's floorplan log.
+  above come from the run's floorplan log, and sign-off's ``die_area_um2`` goal holds the
+  outline.
 * The SRAM (``fakeram_256x128``) has a typical view only, which the constraints derate
   by 10% at every corner. The timing of paths through it is therefore an estimate, as are
-  the SRAM part of the power and the IR drop, which assumes 2.0 mW per SRAM. The power check gives 20.07 mW for the
-  six SRAMs at full load, about 3.3 mW each.
+  the SRAM part of the power and the IR drop, which assumes 2.0 mW per SRAM. The power
+  check gives 20.07 mW for the six SRAMs at full load, about 3.3 mW each.
 * The SRAMs have no layout, and DRC and LVS took them as black boxes with their LEF pins.
-* The DRC deck ran on 63 of the die's 315 windows. Its 26,085 markers in 15 rules that
-  stock blocks also break are not judged.
+* The DRC deck's 25,906 markers in rules that stock blocks also break are not judged.
 * The kit has no LVS deck, so LVS traced the metal of the GDS to the cells' pins and
   extracted no devices. It has no antenna rules either.
 * The slow and fast corners share one set of RC rules.
@@ -207,21 +210,19 @@ Not run, and estimates
 * Clock-domain crossings were searched in ``func`` only.
 * Scan capture (``scan_mode`` high, ``scan_en`` low) is not a sign-off mode and was not
   timed.
-* No ECO was run on the routed database.
+* The views check compares the Liberty models with flat timing for the sample, sync and
+  ring ports only. The LEF was routed against in a trial of two copies in OpenROAD, not
+  checked against the merged GDS of eight.
 
 Open items
 ----------
 
-* The ``clk_s`` skew is 117.4 ps at SS and 112.9 ps at FF against 80 ps, and stands in
-  the pending list. The latest clock pin is the lane 0 bank's SRAM, hung through a buffer
-  beside a tree net's driver 189 um away, with 299.7 ps of clock slew at the pin.
-  A repeater near each SRAM clock pin has not been tried.
-* Mutant 26 (``g_lane[3].u_bank.sram_enable`` stuck at 1) survives. By reasoning it
-  changes only accesses whose results no output uses, and no test kills it.
-* Hold repair at FF adds about 11,100 buffers, a sixth of the cells, and hold at FF is
-  met by 1.1 ps.
-* Hold and slew fixes are made before routing, because an ECO on the routed database
-  rerouted every net, so each fix needs a full run.
-* The flow reruns its stages by file dates, not content, so a new checkout reruns every
-  stage.
-* The change to eight bins has had no independent review.
+* The release is two commands in one clone (see What was run), not one uninterrupted
+  ``make signoff``.
+* The ECO step routes the whole block again (about 24 minutes) whenever a repair changes
+  something. Routing only the changed nets crashed the detailed router in this run.
+* Review case B5: frame marks on every first or second sample starve the ring's read
+  slot. Found by reading the RTL, not simulated and not fixed.
+* The model's own check leaves out the outputs within 2R of a frame mark (review B4).
+* The worst clock-path slew is 93.3 ps of 100, at an enable gate 55 um from its driver,
+  and the worst data slew 291.4 ps of 320.

@@ -7,9 +7,8 @@ with its own clock tree, power grid, scan chains and register-ring node. This pa
 what the chip must provide to each copy and what it can rely on in return. What the
 ports carry and how the registers work is in the interface document.
 
-Measured figures come from the full run of commit 9d5965d, the latest complete run
-(run record "Full run of 9d5965d: SIGNOFF PASS"). They stand in the tables whose
-headings name that run, and are renewed from the release run.
+Measured figures come from the release run of commit b72d2d2 (run record "Release run
+of b72d2d2"), which signed off. They stand in the tables whose headings name that run.
 
 Clocks
 ------
@@ -51,7 +50,7 @@ against the mean arrival of the registers it talks to (``sample_ports`` for the 
 ports, ``root`` for ``div_sync``), not against the pin. The eight copies are identical,
 so their pins can be balanced to one another directly.
 
-.. list-table:: Clock insertion delay in ps from the clock pin, func, full run of commit 9d5965d
+.. list-table:: Clock insertion delay in ps from the clock pin, func, release run of commit b72d2d2
    :header-rows: 1
 
    * - branch
@@ -64,41 +63,41 @@ so their pins can be balanced to one another directly.
      - ``clk_core``
      - divider, ``div_sync`` capture, idle, reset synchronizers, configuration
      - 769
-     - 281.9 / 314.3 / 328.1
-     - 181.6 / 204.2 / 212.9
+     - 232.4 / 249.8 / 271.5
+     - 152.0 / 165.0 / 180.3
    * - ``core_datapath``
      - ``clk_core``
      - MAC units
      - 1,868
-     - 304.4 / 313.3 / 320.1
-     - 193.1 / 199.5 / 204.0
+     - 234.1 / 243.0 / 249.8
+     - 150.9 / 157.2 / 161.6
    * - ``sample_ports``
      - ``clk_s``
      - port registers
      - 269
-     - 310.9 / 315.9 / 321.8
-     - 200.4 / 204.5 / 209.3
+     - 242.2 / 246.8 / 253.2
+     - 159.3 / 162.9 / 168.2
    * - ``sample_datapath``
      - ``clk_s``
      - packer, history banks, adder tree
      - 2,130
-     - 264.9 / 291.5 / 382.3
-     - 161.8 / 179.8 / 274.8
+     - 225.1 / 255.8 / 294.0
+     - 152.1 / 171.2 / 198.6
    * - ``quarter``
      - ``clk_q``
      - gain engine, coefficient banks
      - 757
-     - 293.3 / 302.3 / 362.6
-     - 183.1 / 192.8 / 260.9
+     - 223.1 / 250.7 / 274.1
+     - 150.3 / 169.0 / 181.5
    * - ``ring``
      - ``ring_clk``
      - ring node
      - 322
-     - 280.6 / 288.1 / 307.3
-     - 177.2 / 184.1 / 199.8
+     - 235.1 / 246.5 / 267.6
+     - 156.5 / 167.2 / 184.4
 
-The late maxima on ``sample_datapath`` and ``quarter`` are SRAM clock pins. The ``clk_s``
-skew inside the block misses its limit (implementation report, Open items). Sign-off
+The SRAM clock pins stand up to 69 ps ahead of the latest register of their domain at SS,
+on branches of their own, and every domain is within the 80 ps skew limit. Sign-off
 timed every path with the propagated tree, so the port timing and the views already
 include it.
 
@@ -174,7 +173,7 @@ up to the setup slack, or earlier by up to the hold slack. The budgets assume a
 larger load uses up slack. With the Liberty models the chip times these paths directly,
 and the budgets say what the block was signed off against.
 
-.. list-table:: Port budgets, and worst slack over SS, TT and FF in the full run of commit 9d5965d (ps)
+.. list-table:: Port budgets, and worst slack over SS, TT and FF in the release run of commit b72d2d2 (ps)
    :header-rows: 1
 
    * - ports
@@ -185,40 +184,40 @@ and the budgets say what the block was signed off against.
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``
      - ``func``, ``clk_s``
      - input 850
-     - 869.1
-     - 807.1
+     - 841.4
+     - 836.4
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``
      - ``func``, ``clk_s``
      - output 750
-     - 816.6
-     - 802.0
+     - 852.2
+     - 798.1
    * - ``div_sync``
      - ``func``, ``clk_core``
      - input 470
-     - 352.7
-     - 433.2
+     - 370.4
+     - 413.6
    * - ``ring_in_valid``, ``ring_in_data``
      - ``func``, ``ring_clk``
      - input 9,000
-     - 9,534.7
-     - 9,035.5
+     - 9,540.0
+     - 9,049.7
    * - ``ring_out_valid``, ``ring_out_data``
      - ``func``, ``ring_clk``
      - output 9,000
-     - 10,110.6
-     - 9,079.9
+     - 10,125.1
+     - 9,081.0
    * - ``scan_in``, ``scan_out``
      - ``func``, ``clk_core`` (chain 7 on ``ring_clk``)
      - input and output 470
-     - 141.3
-     - 419.3
+     - 166.2
+     - 421.6
    * - every port but the clocks, the resets and ``scan_mode``
      - ``shift``, ``scan_clk``
      - input and output 2,000
-     - 6,813.1
-     - 1,946.9
+     - 6,829.4
+     - 1,945.4
 
-.. list-table:: Mean clock arrival that the budgets count from, full run of commit 9d5965d (ps from the clock pin)
+.. list-table:: Mean clock arrival that the budgets count from, release run of commit b72d2d2 (ps from the clock pin)
    :header-rows: 1
 
    * - clock
@@ -227,30 +226,30 @@ and the budgets say what the block was signed off against.
      - FF
      - port registers, largest offset from the mean at SS
    * - ``clk_core``
-     - 313.6
-     - 240.9
-     - 200.9
-     - 5.8
+     - 245.0
+     - 189.5
+     - 159.5
+     - 26.2
    * - ``clk_s``
-     - 294.1
-     - 221.4
-     - 182.5
-     - 27.6
+     - 254.8
+     - 199.6
+     - 170.3
+     - 12.6
    * - ``clk_q``
-     - 302.1
-     - 230.8
-     - 192.6
-     - 0.3
+     - 250.8
+     - 197.3
+     - 169.1
+     - 12.6
    * - ``ring_clk``
-     - 288.1
-     - 220.2
-     - 184.1
-     - 19.2
+     - 246.5
+     - 195.1
+     - 167.2
+     - 21.1
    * - ``scan_clk`` (shift)
-     - 321.9
-     - 244.1
-     - 201.7
-     - 22.5
+     - 268.4
+     - 208.0
+     - 175.3
+     - 21.5
 
 In ``func`` the scan chains carry no data, and their ports are timed only so that no path
 is left open. The resets have no budget.
@@ -258,7 +257,7 @@ is left open. The resets have no budget.
 Pins, supplies and layers
 -------------------------
 
-.. list-table:: Pins of the full run of commit 9d5965d
+.. list-table:: Pins of the release run of commit b72d2d2
    :header-rows: 1
 
    * - edge
@@ -306,17 +305,17 @@ chip grid. The two drops add, so the chip budget must take the block's measured 
 block's figure assumes 2.0 mW per SRAM, the specification's estimate, and the
 standard-cell power of the bench's full-load window at TT.
 
-.. list-table:: Supply figures of one copy, full run of commit 9d5965d
+.. list-table:: Supply figures of one copy, release run of commit b72d2d2
    :header-rows: 1
 
    * - figure
      - value
    * - static IR drop, ``VDD``
-     - 0.393% (2.75 mV)
+     - 0.400% (2.80 mV)
    * - static IR drop, ``VSS``
-     - 0.390% (2.73 mV)
+     - 0.384% (2.69 mV)
    * - power at full load, TT
-     - 42.29 mW, of which the SRAMs 20.07 mW (estimate)
+     - 41.76 mW, of which the SRAMs 20.07 mW (estimate)
    * - power in idle with clocks running, TT
      - 16.08 mW, of which the SRAMs 14.21 mW (estimate)
 
@@ -333,7 +332,7 @@ placed database, so the order of flops in a chain changes from run to run and is
 the routed netlist. The chip connects the chains of the eight copies as its test plan
 requires.
 
-.. list-table:: Scan chains, full run of commit 9d5965d
+.. list-table:: Scan chains, release run of commit b72d2d2
    :header-rows: 1
 
    * - chain

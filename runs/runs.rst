@@ -105,6 +105,25 @@ the tool's own lines are in this folder.
      - 60,810
      - SIGNOFF PASS; own ``clock-tree`` check failed on ``clk_s`` skew, 117.4 ps, set
        by the SRAM clock pins
+   * - SRAM branch trial (``trial_sram_branches.rst``)
+     - ahead of 4c5a897
+     - from 9d5965d's placement to routing, sign-off and own checks, no GDS
+     - +21.1 / 0 (``func``)
+     - −1.3 (``shift``, 2 endpoints)
+     - 0
+     - not run
+     - 48,126
+     - SRAM branches and a 5 ps hold margin; ``clk_s`` skew 80.8 ps, clock-path slew
+       105.8 ps at a far enable gate
+   * - release run (``full_run_b72d2d2.rst``)
+     - b72d2d2
+     - ``make signoff``: GDS, ECO step, sign-off, own checks, views
+     - +19.9 / 0 (``func``)
+     - +2.2 (``shift``), +2.8 (``func``)
+     - 0
+     - 0
+     - 48,190
+     - SIGNOFF PASS; every own check and the views check passed; exit status 0
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its
