@@ -242,11 +242,11 @@ dict for {key times} $arrivals {
 # at most SRAM_CLOCK_STEP um apart, out along the row's foot and up the channel to a
 # buffer beside the pin. BUFx4 pads ahead of that last buffer then bring the pin to
 # SRAM_CLOCK_ADVANCE ps ahead of its branch's mean, which cuts the hold buffers on its
-# inputs, but never more than SRAM_CLOCK_SKEW ps ahead of the branch's latest register. The pads stand beside the pin, since the tap is crowded and pads spread
-# there by legalization drove long wires. Hung on a
-# tree net through one long wire instead, the lane 0 bank's pin was estimated at 299 ps
-# and came out at 382 ps, with 300 ps of slew, once routed. Short segments keep the
-# placement estimate close to the extracted figure.
+# inputs, but never more than SRAM_CLOCK_SKEW ps ahead of the branch's latest register.
+# The pads stand beside the pin, since the tap is crowded and pads spread there by
+# legalization drove long wires. Hung on a tree net through one long wire instead, the
+# lane 0 bank's pin was estimated at 299 ps and came out at 382 ps, with 300 ps of slew,
+# once routed. Short segments keep the placement estimate close to the extracted figure.
 proc add_clock_buffer {master name input x y} {
   set block [flow::block]
   set buffer [odb::dbInst_create $block $master $name]
