@@ -25,7 +25,10 @@ clone of commit b72d2d2 with an empty build folder. It built the flow from synth
 GDS, ran the ECO step, `signoff run signoff/kamet_ddc.toml`, the project's own checks and
 the hand-off views with their read-back check. The record is `runs/full_run_b72d2d2.rst`,
 `runs/signoff.csv` holds its sign-off figures, and `doc/implementation.rst` sets every
-target against them. Commits after b72d2d2 change documents and records only.
+target against them. Commits after b72d2d2 change documents and records, remove ECO
+helpers that nothing called, and rewrap a comment in `clock.tcl`. The last two change
+the stamps' inputs, so a rebuild at a later commit reruns the flow from synthesis; no
+command that runs was changed.
 
 | target | limit | result | status |
 | --- | --- | --- | --- |
