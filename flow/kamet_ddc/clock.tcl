@@ -114,25 +114,20 @@ foreach root $::clock_tree_nets {
         }
       }
       set far $rest
-      set buffer [odb::dbInst_create $block $far_master clock_far_$far_count]
-      set link [odb::dbNet_create $block clock_far_net_$far_count]
-      $link setSigType CLOCK
-      incr far_count
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $link
+      set loads {}
       set xs {}
       set ys {}
       foreach entry $group {
         lassign $entry iterm x y
-        $iterm disconnect
-        $iterm connect $link
+        lappend loads $iterm
         lappend xs $x
         lappend ys $y
-        incr far_pins
       }
-      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      flow::add_clock_buffer $far_master clock_far_$far_count $net $loads \
+        [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
         [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-      $buffer setPlacementStatus PLACED
+      incr far_count
+      incr far_pins [llength $loads]
     }
   }
 }
@@ -161,18 +156,8 @@ foreach root_gate [flow::find_insts u_clocking.u_gate_*.u_icg] {
   if {![llength $far]} {
     continue
   }
-  set buffer [odb::dbInst_create $block $gate_driver_master gate_far_$gate_far_count]
-  set link [odb::dbNet_create $block gate_far_net_$gate_far_count]
-  $link setSigType CLOCK
+  flow::add_clock_buffer $gate_driver_master gate_far_$gate_far_count $net $far $driver_x $driver_y
   incr gate_far_count
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $link
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $link
-  }
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
   puts "[$root_gate getName]: [llength $far] enable gates more than $::env(CLOCK_FAR_PIN) um off"
 }
 
@@ -247,17 +232,6 @@ dict for {key times} $arrivals {
 # legalization drove long wires. Hung on a tree net through one long wire instead, the
 # lane 0 bank's pin was estimated at 299 ps and came out at 382 ps, with 300 ps of slew,
 # once routed. Short segments keep the placement estimate close to the extracted figure.
-proc add_clock_buffer {master name input x y} {
-  set block [flow::block]
-  set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 # Points from one location to another, first along x and then along y, at most step apart,
 # from the start to the end
@@ -296,8 +270,8 @@ foreach entry $::sram_clock_nets {
   set input $net
   set buffers {}
   foreach point [chain_points $tap_x $tap_y $end_x $pin_y $step] {
-    set buffer [add_clock_buffer $repeater_master sram_clock_${sram_index}_[llength $buffers] \
-      $input {*}$point]
+    set buffer [flow::add_clock_buffer $repeater_master sram_clock_${sram_index}_[llength $buffers] \
+      $input {} {*}$point]
     set input [[$buffer findITerm Y] getNet]
     lappend buffers $buffer
   }
@@ -317,21 +291,14 @@ foreach pass {1 2} {
                           [dict get $branch_latest $branch] - $::env(SRAM_CLOCK_SKEW))}]
     set latency [pin_latency $pin]
     set count [expr {max(0, int(round(($target - $latency) / $pad_step)))}]
-    if {$pass == 2} {
-      puts [format "%-36s %d repeaters, %6.1f ps (target %6.1f)" $name $repeaters $latency $target]
-    }
+    puts [format "pass %d %-36s %d repeaters, %6.1f ps before %d pads (target %6.1f)" $pass $name \
+      $repeaters $latency $count $target]
     set last [dict get $chain_last $index]
     lassign [$last getLocation] last_x last_y
     for {set pad 0} {$pad < $count} {incr pad} {
       set input [$last findITerm A]
-      set feed [$input getNet]
-      $input disconnect
-      set buffer [add_clock_buffer $pad_master sram_clock_pad_${index}_${pass}_$pad $feed $last_x $last_y]
-      $input connect [[$buffer findITerm Y] getNet]
-    }
-    if {$pass == 1} {
-      puts [format "%-36s %d repeaters, %6.1f ps before %d pads, %6.1f ps at the gate" $name \
-        $repeaters $latency $count [pin_latency [$net getFirstOutput]]]
+      flow::add_clock_buffer $pad_master sram_clock_pad_${index}_${pass}_$pad [$input getNet] \
+        [list $input] $last_x $last_y
     }
   }
   detailed_placement

@@ -18,6 +18,24 @@ proc flow::to_dbu {value} {
   return [expr {round($value * [flow::dbu])}]
 }
 
+# A clock buffer named name, placed at x y, with its input on net and the given loads
+# moved to its output net (name_net)
+proc flow::add_clock_buffer {master name net loads x y} {
+  set block [flow::block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Snap a length in um down to a multiple of pitch (um)
 proc flow::snap {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
@@ -451,6 +469,9 @@ proc flow::report_hold_buffers {title} {
         set kind [list top port]
       }
       set net $next
+    }
+    if {$kind eq ""} {
+      set kind {chain over_64}
     }
     dict incr counts $kind
   }

@@ -114,21 +114,15 @@ gather_at_tap $ring_root [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
 
 # The ring mux (an AO22x2) stands by the pins on the south edge, 120 um from its tap, and
 # its edge reached 122 ps there. A BUFx16f beside it drives the wire.
-set block [ord::get_db_block]
-set ring_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ring_root_driver]
-set ring_wire [odb::dbNet_create $block ring_root_wire]
-$ring_wire setSigType CLOCK
+set ring_loads {}
 foreach iterm [$ring_root getITerms] {
   if {![$iterm isOutputSignal]} {
-    $iterm disconnect
-    $iterm connect $ring_wire
+    lappend ring_loads $iterm
   }
 }
-[$ring_driver findITerm A] connect $ring_root
-[$ring_driver findITerm Y] connect $ring_wire
 lassign [[$ring_mux findITerm Y] getAvgXY] - x y
-$ring_driver setLocation $x $y
-$ring_driver setPlacementStatus PLACED
+flow::add_clock_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] ring_root_driver $ring_root \
+  $ring_loads $x $y
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
