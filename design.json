@@ -39,7 +39,7 @@
       "+test=delays",
       "+test=saturation",
       "+test=regions",
-      "+test=frame_sync",
+      "+test=frame_sync+close_marks",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",

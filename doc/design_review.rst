@@ -6,7 +6,8 @@ reviewers who had no part in it. A second reading of the plan added cases S1 to 
 change to eight bins (A1) was later reviewed in the same way, against the RTL, the model
 and the full run of commit 9d5965d, which added cases B1 to B5. Each row gives the failing
 case, its severity, the fix that the specification now holds, and the test or run that
-covers it. Bench runs are named by their ``+test`` argument.
+covers it. Bench tests are named by their ``+test`` argument, and a run that chains two
+tests joins their names with ``+``.
 
 .. list-table::
    :header-rows: 1
@@ -201,24 +202,34 @@ covers it. Bench runs are named by their ``+test`` argument.
        the specification states, and bin 7 holds its old gain through a 20-sample frame
    * - B5
      - Frame marks on every first or second sample restart the round at every ``clk_q``
-       edge. The round then never reaches slot 1, so a pending coefficient read never
-       completes and the ring node refuses every later transfer, although the
-       specification says that a round cut short still serves the ring slots. The case
-       does not depend on the bin count. It was found by reading the gain engine's RTL
-       and has not been simulated.
+       edge, so the round never reaches slot 1, although the specification said that a
+       round cut short still serves both ring slots. In ``close_marks`` a coefficient read
+       posted while marks came one sample apart was busy and not done in five fetches
+       over 81 ``ring_clk`` periods (828 marks), and so was one with marks two samples
+       apart, at Q edges and between them (414 marks each). A write sent meanwhile was
+       refused as busy. The transfer bound of 11 ``ring_clk`` periods did not hold. The
+       case does not depend on the bin count.
      - serious
-     - Open. The fix belongs in the gain engine's slot counter (a restart that keeps
-       slot 1 when a read is pending) or in the specification (a least mark spacing for
-       ring reads), and needs a bench run with marks one and two samples apart and a
-       coefficient read pending.
-     - none; no bench run was found that sends marks one or two samples apart while a
-       ring read is pending
+     - None in the frozen RTL. The specification (Gain engine, Marks closer than a round)
+       says that close marks, one or two samples apart, hold a read back for as long as
+       they go on, that slot 1 follows every second mark at three samples and every mark
+       from four, and that it begins within six S edges of the last close mark. The
+       transfer and acceptance bounds of the register ring then count from that mark
+       (specification and interface, Register ring). The Round paragraph now says that
+       a cut round serves both ring slots only if it lasts two slots or more.
+     - ``close_marks`` (run as ``frame_sync+close_marks``): reads held by marks one and
+       two samples apart at both Q phases stay busy and not done for 81 ``ring_clk``
+       periods, and a write is refused. With marks then three or four apart the read is
+       done with its data in the fetch 11 periods after the last close mark, and with
+       marks stopped the next read is accepted 16 periods after it. A coefficient write
+       during close marks completes within the usual bound
 
 The budgets below were recomputed at eight bins and hold:
 
 - latency of 14 samples against 18
 - a gain round of ten ``clk_q`` slots (20 samples), so a ring coefficient access waits
-  at most 37.6 ns for its slot, within the 11 ``ring_clk`` periods of a transfer
+  at most 37.6 ns for its slot, within the 11 ``ring_clk`` periods of a transfer, unless
+  close frame marks hold a read back (B5)
 - one write and two reads in the four slots of each history bank
 - a gain bus of 224 bits
 - 118 signal pins (26 west, 34 east and 58 south in the full run of 9d5965d)

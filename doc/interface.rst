@@ -306,7 +306,10 @@ done.
 A write or read frame is accepted when its header arrives at least 16 ``ring_clk``
 periods after the status word of the previous accepted transfer to the same node, and
 the core side has been out of reset for 16 ``ring_clk`` periods. With less spacing it may
-be refused, and the host sends it again.
+be refused, and the host sends it again. Frame marks (``s_axis_tuser``) one or two samples
+apart hold a coefficient read back for as long as they go on (specification, Gain engine).
+The 16 periods then count from the last such mark, if it came after the read's status
+word.
 
 During ``ring_rst_n`` the node drops every frame (``ring_out_valid`` low from at most
 four ``ring_clk`` cycles after the pin falls, through the synchronizer, until the fourth

@@ -191,7 +191,8 @@ in the odd bank otherwise, at index ``j = p >> 1``, word ``j >> 2``, lane ``j mo
 **Round.** The engine works in rounds of ``R = NUM_BINS + 2`` slots, one ``clk_q`` cycle
 each (20 sample periods at eight bins). Slot 0 performs a pending coefficient write from the
 register ring, slot 1 a pending coefficient read, and slot ``b + 2`` serves bin ``b``. The
-ring slots come first, so a round that a frame mark cuts short still serves them.
+ring slots come first, so a round that a frame mark cuts short after two slots or more
+still serves both.
 
 **Bin slot.** In its slot a bin's 32-bit phase accumulator takes
 
@@ -247,13 +248,28 @@ offsets are the same after every reset and in every instance that shares the div
 phase.
 
 **Marks closer than a round.** Each mark restarts the round from slot 0. With marks every
-``M`` samples and ``M < 2R``, only the slots that fit are reached, so the ring slots are
-always served and bins with a late slot keep the gain that they last received. Marks at
-least ``2R`` samples apart (20 at eight bins) reach every bin's slot, so every bin restarts
-once in every frame. The last bin's restarted gain applies from output ``m + 2R``, so it
-shows inside the frame of its own mark only when that frame holds at least ``2R + 1``
-samples. For example, in a frame of exactly 20 samples bin 7 keeps its earlier sequence
-for all 20 outputs and takes its restarted gain at the next frame's marked output.
+``M`` samples and ``M < 2R``, only the slots that fit are reached, and bins with a late
+slot keep the gain that they last received. Marks at least ``2R`` samples apart (20 at
+eight bins) reach every bin's slot, so every bin restarts once in every frame. The last
+bin's restarted gain applies from output ``m + 2R``, so it shows inside the frame of its
+own mark only when that frame holds at least ``2R + 1`` samples. For example, in a frame
+of exactly 20 samples bin 7 keeps its earlier sequence for all 20 outputs and takes its
+restarted gain at the next frame's marked output.
+
+The ring slots follow the same rule. A ``clk_q`` edge restarts the round when a mark was
+captured at either of the two S edges before it. Slot 0 begins at every restart, so a
+coefficient write is never held back. Slot 1 begins at the edge after slot 0, and only if
+that edge does not restart the round again, that is, when neither of the two S edges
+before it holds a mark. We call a mark that comes one or two samples after the one before
+it a close mark. Close marks leave no two unmarked S edges in a row, so they restart the
+round at every ``clk_q`` edge and slot 1 is never reached. A pending coefficient read
+then waits for as long as close marks go on, and the node refuses every write or read
+frame meanwhile as busy. With marks three samples apart, the two unmarked S edges of every
+second gap come just before a ``clk_q`` edge, so slot 1 follows every second mark. Four
+samples is the least spacing at which slot 1 follows every mark. Once close marks stop,
+slot 1 therefore begins at most six S edges after the last of them, which is sooner than
+a round, and the read completes within the transfer bound of the register ring, counted
+from that mark (Register ring).
 
 **Coefficient access.** A coefficient write lands in slot 0 and a read in slot 1, so a bin
 slot later in the same round sees the new word. A ring access never meets a bin read on
@@ -538,7 +554,9 @@ A transfer takes at most 11 ``ring_clk`` periods from its status word to the fre
 register. A write or read frame is accepted when its header arrives at least 16
 ``ring_clk`` periods after the status word of the previous accepted transfer and the core
 side has been out of reset for 16 ``ring_clk`` periods. Two frames to one node with less
-spacing can be refused.
+spacing can be refused. For a coefficient read that close frame marks held back (Gain
+engine, Marks closer than a round), both figures count from the last close mark if it
+came after the read's status word.
 
 Order of requests on one resource
 ---------------------------------

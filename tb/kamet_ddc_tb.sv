@@ -1,4 +1,4 @@
-// Top-level testbench of kamet_ddc, one run per +test
+// Top-level testbench of kamet_ddc, tests chosen by +test
 
 module kamet_ddc_tb;
 
@@ -51,6 +51,8 @@ module kamet_ddc_tb;
   `include "kamet_ddc_tb_ring.svh"
   `include "kamet_ddc_tb_runs.svh"
 
+  string test_parts[$];
+
   initial begin
     scan_clk = 0;
     scan_mode = 0;
@@ -67,21 +69,32 @@ module kamet_ddc_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "idle_exit": run_case("idle_exit");
-      "delays": run_two_cases("delays", "delays_far");
-      "saturation": run_saturation();
-      "regions": run_two_cases("regions", "regions_long");
-      "frame_sync": run_frame_sync();
-      "ring": run_ring();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "div_sync": run_div_sync();
-      default: fail({"unknown +test=", test_name});
-    endcase
+
+    // Sign-off takes twelve runs at most, so one run may chain tests, as in +test=frame_sync+close_marks.
+    test_parts.push_back("");
+    foreach (test_name[i])
+      if (test_name[i] == "+")
+        test_parts.push_back("");
+      else
+        test_parts[test_parts.size() - 1] = {test_parts[test_parts.size() - 1], test_name.substr(i, i)};
+
+    foreach (test_parts[i])
+      case (test_parts[i])
+        "workload": run_workload();
+        "idle": run_idle();
+        "idle_exit": run_case("idle_exit");
+        "delays": run_two_cases("delays", "delays_far");
+        "saturation": run_saturation();
+        "regions": run_two_cases("regions", "regions_long");
+        "frame_sync": run_frame_sync();
+        "close_marks": run_close_marks();
+        "ring": run_ring();
+        "reset_core": run_reset_core();
+        "reset_ring": run_reset_ring();
+        "reset_both": run_reset_both();
+        "div_sync": run_div_sync();
+        default: fail({"unknown test ", test_parts[i], " in +test=", test_name});
+      endcase
     finish_run();
   end
 

@@ -1,7 +1,10 @@
-// Runs, one per +test
+// Tests, each chosen by its +test name
+
+  logic brought_up = 0;
 
   // power-up: div_sync while both resets are low, then both released
   task automatic bring_up();
+    brought_up = 1;
     wait_core(8);
     div_sync_edge = core_cycle + 2;
     wait_core(8);
@@ -178,6 +181,122 @@
     core_reset_pulse(1);
     configure_case("frame_sync");
     stream_case("frame_sync", 14, 1);
+  endtask
+
+  // marks every spacing samples, the first at the next Q edge or at the S edge after it
+  task automatic start_marks(int spacing, logic at_q_edge);
+    do
+      @(s_tick);
+    while (!q_edge);
+    mark_spacing = spacing;
+    mark_countdown = at_q_edge ? 0 : 1;
+    stream_source = SOURCE_MARKS;
+  endtask
+
+  // Marks one or two samples apart hold a coefficient read back and leave the node busy, while a
+  // coefficient write still completes as usual. Once they stop or come at least three apart, the
+  // transfer bounds count from the last close mark.
+  localparam int HOLD_RING_PERIODS = 80;
+
+  task automatic held_read(int close_spacing, logic at_q_edge, int after_spacing);
+    logic [15:0] address = (close_spacing == 1 ? ADDRESS_COEF_EVEN : ADDRESS_COEF_ODD) + 16'(1 + $urandom % 255);
+    logic [127:0] word = {$urandom, $urandom, $urandom, $urandom};
+    string marks = $sformatf("marks %0d samples apart", close_spacing);
+    string what;
+    ring_frame frame;
+    ring_frame back;
+    logic [15:0] status;
+    logic [127:0] data;
+    longint held_to;
+    longint status_cycle;
+    longint held_marks;
+    int fetches = 0;
+
+    if (close_spacing == 2)
+      marks = {marks, at_q_edge ? " at Q edges" : " between Q edges"};
+    what = {"coefficient read with ", marks};
+    start_marks(close_spacing, at_q_edge);
+    wait_s(8);
+    host_write(address, word, 8, {"coefficient write with ", marks});
+    host_transfer(read_frame(0, address), what, status);
+    if (!status[ST_ACCEPTED])
+      return;
+    status_cycle = last_accepted_status;
+    held_marks = marks_captured;
+
+    // held
+    held_to = status_cycle + HOLD_RING_PERIODS;
+    while (ring_cycle < held_to) begin
+      host_fetch(what, status, data);
+      fetches++;
+      if (status[ST_DONE] || status[ST_ABORTED] || status[ST_READ_VALID] || !status[ST_BUSY])
+        fail($sformatf("%s: fetch %0d ring periods after the status word shows %s, expected busy and not done",
+                       what, last_fetch_start - status_cycle, status_text(status)));
+      else
+        comparisons++;
+      if (fetches == 2) begin
+        frame = write_frame(0, bin_address(1, BIN_INCREMENT), 128'($urandom | 1), 2);
+        ring_exchange(frame, back);
+        status = target_status(frame, back, {"write while a read is held by ", marks});
+        if (!status[ST_REFUSED] || !status[ST_BUSY])
+          fail($sformatf("write while a read is held by %s: status %s, expected refused and busy", marks,
+                         status_text(status)));
+        else
+          comparisons++;
+      end
+    end
+
+    // spaced out or stopped: the read is done when the bound from the last close mark has passed
+    if (after_spacing == 0)
+      stream_source = SOURCE_DENSE;
+    else
+      mark_spacing = after_spacing;
+    held_marks = marks_captured - held_marks;
+    wait_s(4);
+    note($sformatf("%s: not done in %0d fetches over %0d ring periods and %0d marks after the status word; last close mark at S edge %0d, then %s",
+                   what, fetches, ring_cycle - status_cycle, held_marks, close_mark_s,
+                   (after_spacing == 0) ? "no marks" : $sformatf("marks %0d samples apart", after_spacing)));
+    if (close_mark_ring > last_accepted_status)
+      last_accepted_status = close_mark_ring;
+
+    // with no marks, the next read goes in 16 ring periods after the last close mark
+    if (after_spacing == 0) begin
+      check_register(address, word, {what, ", read again 16 ring periods after the last close mark"});
+      note($sformatf("%s: next read accepted %0d ring periods after the last close mark", what,
+                     last_accepted_status - 2 - close_mark_ring));
+      return;
+    end
+
+    // with spaced marks, the held read is done 11 ring periods after the last close mark, and the
+    // next read keeps the usual bounds
+    while (ring_cycle + 1 < last_accepted_status + 11)
+      @(negedge ring_clk);
+    host_fetch(what, status, data);
+    if (!status[ST_DONE] || !status[ST_READ_VALID] || status[ST_BUSY] || status[ST_ABORTED])
+      fail($sformatf("%s: fetch %0d ring periods after the last close mark shows %s, expected done with read valid",
+                     what, last_fetch_start - close_mark_ring, status_text(status)));
+    else if (data != word)
+      fail($sformatf("%s: read %h from %h, expected %h", what, data, address, word));
+    else
+      comparisons++;
+    note($sformatf("%s: done with the data in the fetch %0d ring periods after the last close mark", what,
+                   last_fetch_start - close_mark_ring));
+    check_register(address, word, $sformatf("coefficient read with marks %0d samples apart", after_spacing));
+  endtask
+
+  task automatic run_close_marks();
+    if (brought_up)
+      core_reset_pulse(0);
+    else
+      bring_up();
+    configure_own();
+    own_start();
+    wait_s(100);
+    held_read(1, 0, 3);
+    held_read(2, 1, 4);
+    held_read(2, 0, 0);
+    wait_s(100);
+    check_register(bin_address(1, BIN_INCREMENT), 128'h0, "bin 1 increment after writes refused as busy");
   endtask
 
   // a second configuration written while the block is still flushing the first case

@@ -58,13 +58,22 @@
   longint core_release_s = 0;
   longint tvalid_rise_s = -1;
 
+  // frame marks as captured, and the last one that came one or two samples after the one before
+  longint marks_captured = 0;
+  longint last_mark_s = -1000;
+  longint close_mark_s = -1000;
+  longint close_mark_ring = -1000;
+
   // sample sources
   localparam int SOURCE_QUIET = 0;
   localparam int SOURCE_RANDOM = 1;
   localparam int SOURCE_MARK = 2;
   localparam int SOURCE_CASE = 3;
   localparam int SOURCE_DENSE = 4;
+  localparam int SOURCE_MARKS = 5;
   int stream_source = SOURCE_QUIET;
+  int mark_spacing = 1;
+  int mark_countdown = 0;
   logic driven_valid = 0;
   logic driven_user = 0;
   logic [23:0] driven_data = 0;
@@ -195,6 +204,15 @@
 
     history_data[slot] = valid ? driven_data : 24'h0;
     history_mark[slot] = valid && driven_user;
+    if (valid && driven_user) begin
+      marks_captured++;
+      if (s_count - last_mark_s <= 2) begin
+        close_mark_s = s_count;
+        // the first ring cycle that starts after the mark
+        close_mark_ring = ring_cycle + 1;
+      end
+      last_mark_s = s_count;
+    end
 
     if (driven_case_index >= 0) begin
       if (driven_case_index == 0 && !q_edge)
@@ -439,6 +457,12 @@
         driven_data = 0;
         driven_user = 1;
         stream_source = SOURCE_QUIET;
+      end
+      SOURCE_MARKS: begin
+        driven_valid = 1;
+        driven_data = 24'($urandom);
+        driven_user = mark_countdown == 0;
+        mark_countdown = driven_user ? mark_spacing - 1 : mark_countdown - 1;
       end
       SOURCE_CASE: begin
         entry = case_input[case_input_index];
