@@ -187,19 +187,24 @@ tests joins their names with ``+``.
      - The specification said that marks at least 2R (20) samples apart update every bin
        in every frame. Bin 7 takes its restarted gain from output ``m + 20``, so in a
        20-sample frame after a longer one it keeps its earlier sequence for all 20
-       outputs. The model's own check (``check_model.py``) leaves out every output within
+       outputs. The model's own check (``check_model.py``) left out every output within
        2R of a mark, so the offsets ``m + 7`` to ``m + 20`` of the specification, the last
-       of which the bin count sets, are checked only against the cycle model. A comment in
-       ``make_cases.py`` still says that the specification names 2R + 8.
+       of which the bin count sets, were checked only against the cycle model. A comment
+       in ``make_cases.py`` still said that the specification names 2R + 8.
      - minor
      - The specification (Gain engine) says that every bin restarts once a frame at 2R,
        and that the last bin's restarted gain shows inside its own frame only from
-       2R + 1 samples, and the comment in ``make_cases.py`` is corrected. Open: the
-       model's check should recompute the outputs within 2R of a mark from the per-bin
-       offsets.
-     - ``frame_sync``: spacings 19, 20, 27 and 28 against the model. The model gives
-       offsets 7, 8, 11, 12, 15, 16, 19 and 20 for bins 0 to 7 at both mark phases, as
-       the specification states, and bin 7 holds its old gain through a 20-sample frame
+       2R + 1 samples, and the comment in ``make_cases.py`` is corrected. The model's
+       check now recomputes the outputs within 2R of a mark from the per-bin offsets and
+       from the slots that each round reaches before the next restart, so a bin whose
+       slot a close mark cuts off keeps the gain it last received.
+     - ``make cases``: the check of the outputs near marks recomputes 1,129 of them in
+       seven cases, 969 in ``frame_sync`` (28 marks on even and 28 on odd samples, 208
+       outputs in frames shorter than 2R). The 20 outputs of each case before bin 7 first
+       restarts stay open, since the gains before the first mark are not in the case.
+       ``frame_sync`` in the bench: spacings 19, 20, 27 and 28 against the model, which
+       gives offsets 7, 8, 11, 12, 15, 16, 19 and 20 for bins 0 to 7 at both mark phases,
+       and bin 7 holds its old gain through a 20-sample frame
    * - B5
      - Frame marks on every first or second sample restart the round at every ``clk_q``
        edge, so the round never reaches slot 1, although the specification said that a

@@ -223,6 +223,5 @@ Open items
   something. Routing only the changed nets crashed the detailed router in this run.
 * Review case B5: frame marks on every first or second sample starve the ring's read
   slot. Found by reading the RTL, not simulated and not fixed.
-* The model's own check leaves out the outputs within 2R of a frame mark (review B4).
 * The worst clock-path slew is 93.3 ps of 100, at an enable gate 55 um from its driver,
   and the worst data slew 291.4 ps of 320.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Recomputes outputs of the generated cases straight from the specification's formulas."""
 
+import bisect
 import os
 import sys
 
@@ -109,26 +110,58 @@ class Case:
             result.append(clip((a0 * 256 + (a1 - a0) * f + 512) >> 10, 14))
         return result
 
-    def output(self, n):
-        """y[n] from the Arithmetic and Gain engine sections, or None where they don't say.
+    def restarts(self):
+        """Restart edges of the gain round, each with the mark whose phase sets its loads.
 
-        Bin b takes its restarted gain from output m + 2b + 7 (even b) or m + 2b + 6 (odd b)
-        and steps one phase every 2R outputs, which holds up to the next mark.
+        Case sample 0 is captured at a Q edge (the bench fails otherwise), so Q edges fall on
+        even samples. An edge restarts when either of the two samples before it is a mark,
+        and the later mark wins.
         """
-        marks = [m for m in range(n + 1) if self.marks[m]]
-        if not marks or n < marks[-1] + 2 * ROUND:
-            return None
-        m = marks[-1]
+        edges = []
+        for edge in range(2, len(self.marks) + 2, 2):
+            marks = [m for m in (edge - 2, edge - 1) if m < len(self.marks) and self.marks[m]]
+            if marks:
+                edges.append((edge, marks[-1]))
+        return edges
+
+    def schedule(self, b):
+        """First output and gain of every slot of bin b that is reached, in order.
+
+        Slot k after a restart at Q edge Q0 for mark m starts at S edge Q0 + 2(b + 2 + kR)
+        and serves outputs from m + 2b + 7 (even b) or m + 2b + 6 (odd b), plus 2kR. A slot
+        that the next restart cuts off is never issued, so the bin keeps its last gain.
+        """
+        start = self.register(b, 3)
+        increment = self.register(b, 2)
+        edges = self.restarts()
+        firsts = []
+        gains = []
+        for position, (edge, m) in enumerate(edges):
+            following = edges[position + 1][0] if position + 1 < len(edges) else None
+            first = m + 2 * b + (7 if b % 2 == 0 else 6)
+            k = 0
+            while first + 2 * ROUND * k < len(self.valid):
+                if following is not None and edge + 2 * (b + 2 + k * ROUND) >= following:
+                    break
+                phase = (start + k * increment) & 0xFFFFFFFF
+                firsts.append(first + 2 * ROUND * k)
+                gains.append(self.gain(b, phase))
+                k += 1
+        return firsts, gains
+
+    def output(self, n, slots):
+        """y[n] from the Arithmetic section, or None while an enabled bin has no gain yet."""
         scale = (self.registers[0] >> 4) & 0xF
         total_i = 0
         total_q = 0
         for b in range(NUM_BINS):
             if not self.register(b, 0) & 1:
                 continue
-            first = m + 2 * b + (7 if b % 2 == 0 else 6)
-            steps = (n - first) // (2 * ROUND)
-            phase = (self.register(b, 3) + steps * self.register(b, 2)) & 0xFFFFFFFF
-            gain_i, gain_q = self.gain(b, phase)
+            firsts, gains = slots[b]
+            last = bisect.bisect_right(firsts, n) - 1
+            if last < 0:
+                return None
+            gain_i, gain_q = gains[last]
             index = n - (self.register(b, 1) & 0x3FF)
             x_i, x_q = self.samples[index] if index >= 0 else (0, 0)
             total_i += x_i * gain_i - x_q * gain_q
@@ -141,6 +174,8 @@ def main():
     names = sys.argv[1:] or ["workload", "idle_exit", "delays", "delays_far", "saturation",
                              "rounding", "regions", "regions_long", "frame_sync"]
     failures = 0
+    total_near = 0
+    total_unknown = 0
     for name in names:
         case = Case(name)
         indices = case.output_indices()
@@ -149,16 +184,29 @@ def main():
             failures += 1
             continue
 
+        slots = [case.schedule(b) for b in range(NUM_BINS)]
+        near = {n for m, mark in enumerate(case.marks) if mark for n in range(m, m + 2 * ROUND)}
         compared = 0
+        near_marks = 0
+        unknown = 0
         for position, n in enumerate(indices):
             check, user, value_i, value_q = case.expect[position]
             if user != case.marks[n]:
                 print(f"{name}: output {n} tuser {user}, sample mark {case.marks[n]}")
                 failures += 1
-            direct = case.output(n)
+            direct = case.output(n, slots)
+
+            # the stream starts with the engine running, so a bin's gain before its first
+            # restart depends on how long it ran since reset, which no case file holds
             if direct is None:
+                unknown += 1
+                if check:
+                    print(f"{name}: output {n} checked in the file, but a bin has no restart yet")
+                    failures += 1
                 continue
+
             compared += 1
+            near_marks += n in near
             if not check:
                 print(f"{name}: output {n} left open, formula gives {direct}")
                 failures += 1
@@ -166,10 +214,13 @@ def main():
                 if failures < 20:
                     print(f"{name}: output {n} file {(value_i, value_q)} formula {direct}")
                 failures += 1
-        unchecked = sum(1 for entry in case.expect if not entry[0])
-        print(f"{name}: {compared} of {len(case.expect)} outputs recomputed, "
-              f"{unchecked} left open")
+        print(f"{name}: {compared} of {len(case.expect)} outputs recomputed, {near_marks} of "
+              f"them within 2R of a mark, {unknown} before the first restart of a bin")
+        total_near += near_marks
+        total_unknown += unknown
 
+    print(f"{total_near} outputs within 2R of a mark recomputed, {total_unknown} before the "
+          f"first restart of a bin")
     print("MODEL CHECK FAIL" if failures else "MODEL CHECK PASS")
     return 1 if failures else 0
 

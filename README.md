@@ -97,7 +97,6 @@ Known weaknesses:
 - Review case B5: frame marks on every first or second sample restart the gain round at
   every `clk_q` edge, so a pending ring read never completes. Found by reading the RTL,
   not simulated, and not fixed.
-- The model's own check leaves out the outputs within 2R of a frame mark (review B4).
 - SRAM timing and power come from the typical-only fakeram views: paths through the SRAMs
   are derated 10% and SRAM power is an estimate. The IR drop assumes 2.0 mW per SRAM,
   while the power check gives about 3.3 mW each at full load. The locked IR-drop limit
