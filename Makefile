@@ -35,6 +35,7 @@ early: $(PLACED_ODB)
 
 # what CI runs on every landing: the RTL checks beside the flow through placement
 ci-function:
+	python3 model/check_model.py
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(SIGNOFF_CORES)
 
 ci-flow:

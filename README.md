@@ -118,7 +118,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL, beside the flow through placement, `signoff run --early` on the placed database in both modes, and the floorplan check |
+| `make ci` | the test command: the model's check of the bench cases, then lock, design, bench, coverage and mutants on the RTL, beside the flow through placement, `signoff run --early` on the placed database in both modes, and the floorplan check |
 | `make signoff` | every stage from a clean checkout to GDS, the ECO step, the whole sign-off, the project's own checks and the views with their check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, LEF, Liberty in `func` at SS, TT and FF, SPEF and SDC |
 | `make views-check` | reads the views back and compares the models with the routed block's timing |
