@@ -124,6 +124,34 @@ the tool's own lines are in this folder.
      - 0
      - 48,190
      - SIGNOFF PASS; every own check and the views check passed; exit status 0
+   * - ECO trial, changed nets only (``trial_eco_changed_nets.rst``)
+     - e71fd47
+     - ECO step on b72d2d2's routed block, 4 threads, no GDS
+     - +22.7 / 0 (``func``)
+     - +1.7 (``shift``), +2.7 (``func``), fresh extraction
+     - not run
+     - 0 router violations (not checked by the deck)
+     - not read
+     - 1,416 nets routed with 46,875 wires held; the kept wires later proved damaged
+   * - release candidate (``trial_eco_changed_nets.rst``)
+     - e71fd47
+     - ``make signoff``, stopped after sign-off's routing check
+     - not read
+     - +4.8 (both modes), ECO's fresh extraction
+     - 0
+     - 20,189 (routing check)
+     - not read
+     - routing check failed; OpenRCX in the repair pass had rewritten every kept wire
+   * - release run (``full_run_b607377.rst``)
+     - b607377
+     - one ``make signoff`` from a clean checkout: GDS, ECO step, sign-off, own checks,
+       views
+     - +20.2 / 0 (``func``)
+     - +2.4 (``func`` and ``shift``)
+     - 0
+     - 0
+     - 48,176
+     - SIGNOFF PASS; every own check and the views check passed; exit status 0
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its

@@ -12,8 +12,9 @@ Why the wires are held
 ----------------------
 
 The first attempt kept the routed wires in the database and let the detailed router take
-only the nets without one. The router read the kept wires back broken. On the repair
-output of the release run, with 154 nets to route, the first iteration had 427,550
+only the nets without one. The router found the kept wires broken (the repair pass had
+damaged them, as the release candidate below showed). On the repair output of the
+release run, with 154 nets to route, the first iteration had 427,550
 violations at 40% and 701,722 at 60%:
 
 .. code-block:: text
@@ -26,14 +27,15 @@ violations at 40% and 701,722 at 60%:
 Removing the guides of every wired net first (so that only the 154 nets kept theirs)
 gave 427,552 at 30%, so the guides were not the cause. Both runs were stopped.
 
-The step now keeps each wire as special wiring of its own net, shape for shape, which the
-router reads as plain rectangles and routes around, and attaches the real wire again
-afterwards. A kept wire on M1 to M3 over a cell that a changed net reaches would block the
-new pin access, so such wires are destroyed and their nets are routed again from the
-guides of the route step. The router's own pin access skips the pins of nets with special
-wiring, and writing its access points back crashed the first full run with the held
-wires (signal 11 in ``dbITerm::setAccessPoint``). Pin access therefore runs first, in a
-session of its own, and the router takes it from the database (``-no_pin_access``).
+The step of e71fd47 therefore kept each wire as special wiring of its own net, shape for
+shape, which the router reads as plain rectangles and routes around, and attached the
+real wire again afterwards. A kept wire on M1 to M3 over a cell that a changed net
+reaches would block the new pin access, so such wires were destroyed and their nets
+routed again from the guides of the route step. The router's own pin access skips the
+pins of nets with special wiring, and writing its access points back had crashed the
+first full run with held wires (signal 11 in ``dbITerm::setAccessPoint``). Pin access
+therefore ran first, in a session of its own, and the router took it from the database
+(``-no_pin_access``).
 
 Result
 ------
@@ -76,6 +78,54 @@ The repairs took 3.5 minutes, pin access 12 minutes and the detailed route 13 mi
 4 threads. The release run's reroute of the whole block took 20 minutes on 8.
 
 The 1,262 freed nets cost up to 0.5 ps more hold than the full reroute did. The margin
-went from 3 to 6 ps in the same commit, so that the chip keeps a few ps of the block's
-internal hold. This trial had no GDS, sign-off or DRC deck run; the release run of
-e71fd47 is the first with the step as it stands.
+went from 3 to 6 ps in the same commit. This trial had no GDS, sign-off or DRC deck run,
+and the router's own count of 0 violations saw the held wires only as it was given them.
+
+Release candidate of e71fd47
+----------------------------
+
+A fresh clone of e71fd47 ran ``make signoff SIGNOFF_FLAGS=--record``, beside the release
+run of b607377 and from the same routed block (both before the ECO read −2.8 ps in
+``func`` and −0.8 ps in ``shift``). At the 6 ps margin the ECO changed 230 cells and 458
+nets in ``func`` and routed 503 changed and 3,781 freed nets with 44,185 wires held, 0
+violations in 23.9 minutes on 8 threads, and left +4.8 ps of hold at FF in both modes.
+Sign-off's routing check then failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 16 items passed, 1658 s
+         fail rules/Min_Area/M2: 17075 ...
+         fail rules/Corner_Spacing/M3: 1700 ...
+         fail rules/Min_Area/M3: 631 ...
+
+The 17,075 minimum-area markers on M2 lay on 12,482 nets, far more than the 4,284 that
+the ECO routed. The kept wires had been damaged before the router saw them. Counting the
+entries of every signal wire showed where:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - wire entries
+     - net ``_00000_``
+   * - routed block (``5_3_fillcell``)
+     - 1,915,660
+     - 38
+   * - after the ``func`` repair pass
+     - 344,735
+     - 7
+   * - after pin access, after the ECO route, final
+     - 344,604 to 700,986
+     - 7
+
+A probe on the routed block of b607377 counted the entries after each command of the
+repair pass: loading, removing the fill and the placement estimate left 1,915,660, and
+``extract_parasitics`` left 346,332. OpenRCX rewrites every wire of the database that it
+extracts and drops the router's patches, and the repair pass wrote that database. The
+full reroute of the earlier ECO never used the damaged wires, which is why its runs
+were clean, and the 700,000 violations of the first attempt above came from them too,
+not from the router's reading of a good wire.
+
+The run was stopped after the routing check, and the ECO step went back to the full
+reroute of b607377, which released. The fix is to extract in a session that writes no
+database and to read its SPEF in the repair pass.
