@@ -7,9 +7,10 @@ engine interpolates from a host-loaded fading sequence. One 16-bit complex outpu
 per input, 14 sample periods later. The block is hardened flat in ASAP7 at 1.0625 GHz with
 six SRAMs, and is configured over a register ring on its own clock.
 
-This is release 1.0 of the block. Its release run ended with exit status 0: SIGNOFF PASS from the
-machine's `signoff` command, every check of the project's own passed, and the hand-off views
-were built and read back. The block is signed off at the targets below.
+This is release 1.0 of the block. Its release run, one `make signoff` from a clean
+checkout, ended with exit status 0: SIGNOFF PASS from the machine's `signoff` command,
+every check of the project's own passed, and the hand-off views were built and read
+back. The block is signed off at the targets below.
 
 ![Routed layout of the release run](runs/layout.png)
 
@@ -21,31 +22,31 @@ channels, and the south band holds the datapath. It is drawn by
 ## Targets and results
 
 Every figure comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit b72d2d2 with an empty build folder. It built the flow from synthesis to
-GDS, ran the ECO step, `signoff run signoff/kamet_ddc.toml`, the project's own checks and
-the hand-off views with their read-back check. The record is `runs/full_run_b72d2d2.rst`,
-`runs/signoff.csv` holds its sign-off figures, and `doc/implementation.rst` sets every
-target against them. Commits after b72d2d2 change documents and records, remove ECO
-helpers that nothing called, and rewrap a comment in `clock.tcl`. The last two change
-the stamps' inputs, so a rebuild at a later commit reruns the flow from synthesis; no
-command that runs was changed.
+clone of commit b607377 with an empty build folder, run once from start to end. It built
+the flow from synthesis to GDS, ran the ECO step, `signoff run signoff/kamet_ddc.toml`,
+the project's own checks and the hand-off views with their read-back check. The record is
+`runs/full_run_b607377.rst`, `runs/signoff.csv` holds its sign-off figures, and
+`doc/implementation.rst` sets every target against them. Later commits change the
+testbench (a `close_marks` test, review B5), the model's check and CI, documents and
+records; every file that the flow reads is as it was at b607377, so the stamps of a
+rebuild match that run.
 
 | target | limit | result | status |
 | --- | --- | --- | --- |
-| core clock, setup in `func` at SS / TT / FF | 941.2 ps period | +19.9 / +200.7 / +221.6 ps | met |
-| hold in `func`, SS / TT / FF | 0 | +16.0 / +7.6 / +2.8 ps | met |
-| hold in `shift`, SS / TT / FF | 0 | +16.0 / +7.6 / +2.2 ps | met |
+| core clock, setup in `func` at SS / TT / FF | 941.2 ps period | +20.2 / +295.5 / +353.7 ps | met |
+| hold in `func`, SS / TT / FF | 0 | +16.6 / +7.9 / +2.4 ps | met |
+| hold in `shift`, SS / TT / FF | 0 | +16.6 / +7.9 / +2.4 ps | met |
 | throughput (bench `workload`) | 2.0 core cycles an output | 2.0 | met |
 | latency (bench `workload`) | 18 samples (16 budgeted) | 14 | met |
-| placed cells | about 48,000 | 48,190 at sign-off (47,914 at placement; 2,097 hold buffers before routing, 66 in the ECO) | met |
+| placed cells | about 48,000 | 48,176 at sign-off (47,914 at placement; 2,097 hold buffers before routing, 63 in the ECO) | met |
 | starting utilization, aspect | 53%, 1.4:1 | 52.5% at the frozen outline, 1.400 | met |
 | die | frozen, 29,400 to 29,414 um² | 202.068 x 145.530 um, 29,407 um² | met |
-| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 271.5 ps, 294.0 ps | met |
-| skew within a domain, SS / FF | 80 ps | `clk_s` 68.9 / 46.5, `clk_q` 51.0 / 31.2, `clk_core` 39.1 / 29.5, `ring_clk` 32.5 / 27.9 ps | met |
-| skew at crossings, SS / FF | 80 ps | 30.1 / 21.2 ps | met |
-| clock slew at register pins (sign-off `clocks`, TT) | 60 ps | 34.2 ps | met |
-| clock slew at every clock-tree pin, every corner and mode | 100 ps | 93.3 ps (SS) | met |
-| data slew (sign-off `electrical`) | 320 ps | 291.4 ps | met |
+| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 271.7 ps, 292.0 ps | met |
+| skew within a domain, SS / FF | 80 ps | `clk_s` 66.8 / 44.5, `clk_q` 50.9 / 30.7, `clk_core` 39.1 / 29.5, `ring_clk` 32.8 / 28.2 ps | met |
+| skew at crossings, SS / FF | 80 ps | 30.4 / 21.5 ps | met |
+| clock slew at register pins (sign-off `clocks`, TT) | 60 ps | 34.8 ps | met |
+| clock slew at every clock-tree pin, every corner and mode | 100 ps | 91.2 ps (SS) | met |
+| data slew (sign-off `electrical`) | 320 ps | 309.3 ps (FF) | met |
 | SLVT share | 32% of cells | 12.1% | met |
 | idle power against full load | 15% | 8.6% (standard cells, windowed) | met |
 | static IR drop | 2% | 0.40% VDD, 0.38% VSS | met |
@@ -54,12 +55,12 @@ command that runs was changed.
 | mutants | 85% all, 70% control | 30 of 30, 20 of 20 | met |
 | scan shift, every chain | no wrong bit | 2,915 bits through 8 chains, 0 wrong | met |
 | four-state reset simulation | no unknown control output | 0 of 1,112 samples | met |
-| views against the block's timing | 1 ps | 0.14 ps (SS), 0.13 (TT), 0.08 (FF) | met |
+| views against the block's timing | 1 ps | 0.14 ps (SS), 0.12 (TT), 0.08 (FF) | met |
 
 Sign-off gave SIGNOFF PASS with 28 checks passed; `frozen`, `antenna`, `rebuilt`,
 `levels`, `faults` and `record` had nothing to judge (`record` wrote the figures that
-later runs are compared with). Earlier runs and the trial that decided the clock and
-hold changes are in `runs/runs.rst`.
+later runs are compared with). Earlier runs, the trial that decided the clock and hold
+changes and the ECO trials are in `runs/runs.rst`.
 
 ## Closed and open
 
@@ -71,32 +72,40 @@ floorplan check holds the die to the specification's figures and the limits' are
 
 Closed:
 - Specification, interface, integration notes, implementation report and review table;
-  reference model; RTL of every unit at `NUM_BINS = 8`; testbench with twelve runs and an
-  SRAM model that checks each history bank's enable schedule; constraints for `func` and
-  `shift` with a clock-path slew limit; the flow from RTL to GDS with scan stitching,
-  clock taps, SRAM clock branches, hold repair in both modes, routing and a post-route ECO
-  step; stage reruns by content; the floorplan check in CI.
+  reference model; RTL of every unit at `NUM_BINS = 8`; testbench with thirteen tests in
+  twelve runs and an SRAM model that checks each history bank's enable schedule;
+  constraints for `func` and `shift` with a clock-path slew limit; the flow from RTL to
+  GDS with scan stitching, clock taps, SRAM clock branches, hold repair in both modes,
+  routing and a post-route ECO step; stage reruns by content; the floorplan check and the
+  model's check in CI.
 - Hand-off views (`make views`): GDS, routed netlist, LEF at the frozen die, Liberty in
   `func` at SS, TT and FF (late and early), SPEF for each corner and standalone SDCs, read
   back against the block's own timing by `make views-check`.
-- Review cases S1 to S5 of the plan and B1 to B3 of the eight-bin change (see
-  `doc/design_review.rst`).
+- Review cases S1 to S5 of the plan and B1 to B5 of the eight-bin change (see
+  `doc/design_review.rst`). B5 is closed in the specification: frame marks one or two
+  samples apart hold a pending coefficient read back for as long as they go on, which the
+  `close_marks` test shows; the RTL is unchanged. The model's check now recomputes the
+  outputs near frame marks too (B4).
 
-Open: nothing stands in `signoff/pending`. The release run was two commands in one
-clone rather than one uninterrupted `make signoff`: the ECO step crashed in the first, its
-script was changed, and the second command reran the ECO step and everything after it
-while the stamps showed synthesis to routing current.
+Open: nothing stands in `signoff/pending`.
+- The ECO step routes the whole block again from its guides whenever a repair changes
+  something (29 minutes on 8 threads in the release run). Routing only the changed
+  nets, with every other wire held as special wiring, was run as a release candidate
+  (e71fd47) and failed sign-off's routing check with 20,189 violations. The repair passes
+  run OpenRCX in the session that writes the database, and `extract_parasitics` rewrites
+  every wire there and drops the router's patches, so the held wires were already
+  damaged (`runs/trial_eco_changed_nets.rst`). The fix, extraction in a session of its
+  own, has not been run through sign-off, and the flow keeps the full reroute.
 
 Known weaknesses:
-- The ECO step routes the whole block again from its guides whenever a repair changes
-  something, about 25 minutes on 8 threads. Keeping the other wires crashed the detailed
-  router (signal 11 while writing access points back) in the first full run with the
-  step. A version that holds the other wires as special wiring and reroutes only the
-  changed nets routed clean in a probe on an older database, but it has not run as a
-  stage and is not in the flow.
-- Review case B5: frame marks on every first or second sample restart the gain round at
-  every `clk_q` edge, so a pending ring read never completes. Found by reading the RTL,
-  not simulated, and not fixed.
+- Internal hold at FF is +2.4 ps in the block alone. The ECO works to 3 ps. Timed flat at
+  the chip, where each copy's clock pins see the chip's tree rather than the block's
+  assumed driver, internal hold may read a few ps worse; the chip's flat timing must
+  cover it.
+- The specification's ring-reset bound (a core-side transfer finishes before the node
+  leaves reset) assumes a slot wait of at most 4 `ring_clk` periods. A read held back by
+  close frame marks can wait longer; what the node does when it leaves reset with such a
+  read pending was not simulated.
 - SRAM timing and power come from the typical-only fakeram views: paths through the SRAMs
   are derated 10% and SRAM power is an estimate. The IR drop assumes 2.0 mW per SRAM,
   while the power check gives about 3.3 mW each at full load. The locked IR-drop limit
@@ -107,8 +116,9 @@ Known weaknesses:
   `build/flow/stamps` records it. A change to `config.mk` reruns every step from
   synthesis, and the platform's libraries and variables set in the environment are not
   stamped.
-- The LEF has no antenna figures. The Liberty models time the sample ports against
-  `clk_core`, so the chip must state the two-cycle sampling as a multicycle.
+- The kit has no antenna rules and its cells no antenna figures, so the LEF carries none.
+  The Liberty models time the sample ports against `clk_core`, so the chip must state
+  the two-cycle sampling as a multicycle.
 
 ## Using the repository
 
