@@ -10,8 +10,8 @@ history of earlier runs.
 What was run
 ------------
 
-The figures are those of the release run of commit b72d2d2. A fresh clone with an empty
-build folder ran one command:
+The figures are those of the release run of commit b607377. A fresh clone with an empty
+build folder ran one command, once, from start to end:
 
 .. code-block:: text
 
@@ -23,18 +23,18 @@ stitching, clock tree with clock taps and SRAM branches, hold repair at FF in ``
 and then in ``shift``, global and detailed routing, the ECO step, fill and GDS), then
 runs ``signoff run signoff/kamet_ddc.toml --record`` on the result, the project's own
 checks (``make checks``), and builds and reads back the hand-off views
-(``make views-check``). The clone started at commit da957d0; the ECO step crashed there,
-its script was changed twice, and the clone was brought to b72d2d2 and the command run
-again. The stamps showed every step up to routing current, so the second command ran the
-ECO step and everything after it, in 78 minutes. It ended with exit status 0: SIGNOFF
+(``make views-check``). It ended with exit status 0 after 2 hours 16 minutes: SIGNOFF
 PASS, with 28 checks passed and six that had nothing to judge, every own check passed,
-and the views check passed. The run record "Release run of b72d2d2" has the tool's
-lines, and the run table ("Runs") places it among the earlier runs.
+and the views check passed. The run record "Release run of b607377" has the tool's
+lines, and the run table ("Runs") places it among the earlier runs. Later commits leave
+every file that the flow reads as it was; they add the ``close_marks`` bench test, the
+model's check of the outputs near frame marks and that check in CI.
 
 CI runs ``.ci/run`` on every landing. It checks that the tools are installed and runs
-``make ci``: lock, design, bench, coverage and mutants on the RTL, beside the flow
-through placement, ``signoff run --early`` on the placed database in both modes and the
-floorplan check. On b72d2d2 it passed in 19 minutes with an empty ``HOME``.
+``make ci``: the model's check of the bench cases, then lock, design, bench, coverage
+and mutants on the RTL, beside the flow through placement, ``signoff run --early`` on the
+placed database in both modes and the floorplan check. It passed with an empty ``HOME``
+on the landing commit of this release.
 
 .. list-table:: Tools
    :header-rows: 1
@@ -64,7 +64,7 @@ OpenROAD, Yosys and signoff versions. The flow scripts carry no version of their
 Targets
 -------
 
-.. list-table:: Targets against the release run of commit b72d2d2
+.. list-table:: Targets against the release run of commit b607377
    :header-rows: 1
    :widths: 30 22 34 14
 
@@ -74,11 +74,11 @@ Targets
      - status
    * - setup in ``func``, SS / TT / FF
      - 0 at 941.2 ps, 3% uncertainty
-     - +19.9 / +200.7 / +221.6 ps
+     - +20.2 / +295.5 / +353.7 ps
      - met
    * - hold in ``func``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +16.0 / +7.6 / +2.8 ps
+     - +16.6 / +7.9 / +2.4 ps
      - met
    * - setup in ``shift``, SS / TT / FF
      - 0 at 10 ns
@@ -86,7 +86,7 @@ Targets
      - met
    * - hold in ``shift``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +16.0 / +7.6 / +2.2 ps
+     - +16.6 / +7.9 / +2.4 ps
      - met
    * - port budgets
      - 850, 750, 470 ps, ring 9 ns
@@ -95,28 +95,28 @@ Targets
      - met
    * - clock slew at register pins, TT
      - 60 ps
-     - 34.2 ps
+     - 34.8 ps
      - met
    * - clock slew at every pin of the clock trees, SS, TT and FF (own check)
      - 100 ps, set in both SDCs
-     - 93.3 ps at SS, at an enable gate of the sample datapath
+     - 91.2 ps at SS, at an enable gate of the sample datapath
      - met
    * - data slew, capacitance
      - 320 ps, Liberty capacitance
-     - 291.4 ps, worst pin 20.84 of 23.04 fF
+     - 309.3 ps, worst pin 20.87 of 23.04 fF
      - met
    * - insertion delay at SS (own check)
      - 350 ps ``clk_core``, 420 ps divided
-     - 271.5 ps (``root``), 294.0 ps (``sample_datapath``)
+     - 271.7 ps (``root``), 292.0 ps (``sample_datapath``)
      - met
    * - skew within a domain, SS / FF (own check)
      - 80 ps
-     - ``clk_s`` 68.9 / 46.5, ``clk_core`` 39.1 / 29.5, ``clk_q`` 51.0 / 31.2,
-       ``ring_clk`` 32.5 / 27.9 ps
+     - ``clk_s`` 66.8 / 44.5, ``clk_core`` 39.1 / 29.5, ``clk_q`` 50.9 / 30.7,
+       ``ring_clk`` 32.8 / 28.2 ps
      - met
    * - skew at crossings, SS / FF (own check)
      - 80 ps
-     - 30.1 / 21.2 ps
+     - 30.4 / 21.5 ps
      - met
    * - throughput (bench ``workload``)
      - 2 core cycles an output
@@ -152,8 +152,8 @@ Targets
      - met
    * - cells
      - about 48,000 placed, ceiling 96,000
-     - 48,190 placed at sign-off (47,914 at placement, 2,097 hold buffers before
-       routing and 66 in the ECO), 42,547 logic cells after synthesis
+     - 48,176 placed at sign-off (47,914 at placement, 2,097 hold buffers before
+       routing and 63 in the ECO), 42,547 logic cells after synthesis
      - met
    * - starting utilization, aspect
      - 53%, 1.4:1
@@ -199,7 +199,7 @@ Not run, and estimates
   the SRAM part of the power and the IR drop, which assumes 2.0 mW per SRAM. The power
   check gives 20.07 mW for the six SRAMs at full load, about 3.3 mW each.
 * The SRAMs have no layout, and DRC and LVS took them as black boxes with their LEF pins.
-* The DRC deck's 25,906 markers in rules that stock blocks also break are not judged.
+* The DRC deck's 25,878 markers in rules that stock blocks also break are not judged.
 * The kit has no LVS deck, so LVS traced the metal of the GDS to the cells' pins and
   extracted no devices. It has no antenna rules either.
 * The slow and fast corners share one set of RC rules.
@@ -217,11 +217,17 @@ Not run, and estimates
 Open items
 ----------
 
-* The release is two commands in one clone (see What was run), not one uninterrupted
-  ``make signoff``.
-* The ECO step routes the whole block again (about 24 minutes) whenever a repair changes
-  something. Routing only the changed nets crashed the detailed router in this run.
-* Review case B5: frame marks on every first or second sample starve the ring's read
-  slot. Found by reading the RTL, not simulated and not fixed.
-* The worst clock-path slew is 93.3 ps of 100, at an enable gate 55 um from its driver,
-  and the worst data slew 291.4 ps of 320.
+* The ECO step routes the whole block again (29 minutes on 8 threads) whenever a repair
+  changes something. Routing only the changed nets with every other wire held failed
+  sign-off's routing check in the release candidate of e71fd47, because OpenRCX in the
+  repair pass had rewritten the kept wires (run record "ECO routing of the changed nets
+  only"). Extraction in a session of its own is the fix and has not been run through
+  sign-off.
+* Internal hold at FF is +2.4 ps with the block alone. The chip's flat timing, with the
+  chip's clock tree at the block's pins, must confirm it.
+* The ring-reset bound of the specification assumes a bounded slot wait, which close
+  frame marks break (review B5); a ring reset during such a wait was not simulated.
+* The bench of the release commit ran without the ``close_marks`` test, which was added
+  after it and runs in CI.
+* The worst clock-path slew is 91.2 ps of 100, at an enable gate 55 um from its driver,
+  and the worst data slew 309.3 ps of 320.
