@@ -7,8 +7,8 @@ with its own clock tree, power grid, scan chains and register-ring node. This pa
 what the chip must provide to each copy and what it can rely on in return. What the
 ports carry and how the registers work is in the interface document.
 
-Measured figures come from the release run of commit b72d2d2 (run record "Release run
-of b72d2d2"), which signed off. They stand in the tables whose headings name that run.
+Measured figures come from the release run of commit b607377 (run record "Release run
+of b607377"), which signed off. They stand in the tables whose headings name that run.
 
 Clocks
 ------
@@ -50,7 +50,7 @@ against the mean arrival of the registers it talks to (``sample_ports`` for the 
 ports, ``root`` for ``div_sync``), not against the pin. The eight copies are identical,
 so their pins can be balanced to one another directly.
 
-.. list-table:: Clock insertion delay in ps from the clock pin, func, release run of commit b72d2d2
+.. list-table:: Clock insertion delay in ps from the clock pin, func, release run of commit b607377
    :header-rows: 1
 
    * - branch
@@ -63,40 +63,40 @@ so their pins can be balanced to one another directly.
      - ``clk_core``
      - divider, ``div_sync`` capture, idle, reset synchronizers, configuration
      - 769
-     - 232.4 / 249.8 / 271.5
-     - 152.0 / 165.0 / 180.3
+     - 232.6 / 250.1 / 271.7
+     - 152.1 / 165.3 / 180.5
    * - ``core_datapath``
      - ``clk_core``
      - MAC units
      - 1,868
-     - 234.1 / 243.0 / 249.8
-     - 150.9 / 157.2 / 161.6
+     - 234.3 / 243.3 / 250.2
+     - 151.0 / 157.4 / 161.8
    * - ``sample_ports``
      - ``clk_s``
      - port registers
      - 269
-     - 242.2 / 246.8 / 253.2
-     - 159.3 / 162.9 / 168.2
+     - 242.2 / 247.0 / 253.9
+     - 159.3 / 163.2 / 168.8
    * - ``sample_datapath``
      - ``clk_s``
      - packer, history banks, adder tree
      - 2,130
-     - 225.1 / 255.8 / 294.0
-     - 152.1 / 171.2 / 198.6
+     - 225.1 / 254.4 / 292.0
+     - 152.1 / 169.7 / 196.6
    * - ``quarter``
      - ``clk_q``
      - gain engine, coefficient banks
      - 757
      - 223.1 / 250.7 / 274.1
-     - 150.3 / 169.0 / 181.5
+     - 150.4 / 169.0 / 181.1
    * - ``ring``
      - ``ring_clk``
      - ring node
      - 322
-     - 235.1 / 246.5 / 267.6
-     - 156.5 / 167.2 / 184.4
+     - 235.1 / 246.8 / 267.9
+     - 156.4 / 167.5 / 184.6
 
-The SRAM clock pins stand up to 69 ps ahead of the latest register of their domain at SS,
+The SRAM clock pins stand up to 67 ps ahead of the latest register of their domain at SS,
 on branches of their own, and every domain is within the 80 ps skew limit. Sign-off
 timed every path with the propagated tree, so the port timing and the views already
 include it.
@@ -173,7 +173,7 @@ up to the setup slack, or earlier by up to the hold slack. The budgets assume a
 larger load uses up slack. With the Liberty models the chip times these paths directly,
 and the budgets say what the block was signed off against.
 
-.. list-table:: Port budgets, and worst slack over SS, TT and FF in the release run of commit b72d2d2 (ps)
+.. list-table:: Port budgets, and worst slack over SS, TT and FF in the release run of commit b607377 (ps)
    :header-rows: 1
 
    * - ports
@@ -184,40 +184,40 @@ and the budgets say what the block was signed off against.
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``
      - ``func``, ``clk_s``
      - input 850
-     - 841.4
-     - 836.4
+     - 843.5
+     - 835.1
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``
      - ``func``, ``clk_s``
      - output 750
-     - 852.2
-     - 798.1
+     - 850.8
+     - 798.5
    * - ``div_sync``
      - ``func``, ``clk_core``
      - input 470
-     - 370.4
-     - 413.6
+     - 375.1
+     - 418.7
    * - ``ring_in_valid``, ``ring_in_data``
      - ``func``, ``ring_clk``
      - input 9,000
-     - 9,540.0
-     - 9,049.7
+     - 9,546.6
+     - 9,050.2
    * - ``ring_out_valid``, ``ring_out_data``
      - ``func``, ``ring_clk``
      - output 9,000
-     - 10,125.1
-     - 9,081.0
+     - 10,123.3
+     - 9,080.6
    * - ``scan_in``, ``scan_out``
      - ``func``, ``clk_core`` (chain 7 on ``ring_clk``)
      - input and output 470
-     - 166.2
-     - 421.6
+     - 163.2
+     - 421.4
    * - every port but the clocks, the resets and ``scan_mode``
      - ``shift``, ``scan_clk``
      - input and output 2,000
-     - 6,829.4
-     - 1,945.4
+     - 6,836.4
+     - 1,944.9
 
-.. list-table:: Mean clock arrival that the budgets count from, release run of commit b72d2d2 (ps from the clock pin)
+.. list-table:: Mean clock arrival that the budgets count from, release run of commit b607377 (ps from the clock pin)
    :header-rows: 1
 
    * - clock
@@ -226,30 +226,30 @@ and the budgets say what the block was signed off against.
      - FF
      - port registers, largest offset from the mean at SS
    * - ``clk_core``
-     - 245.0
-     - 189.5
-     - 159.5
+     - 245.3
+     - 189.8
+     - 159.7
      - 26.2
    * - ``clk_s``
-     - 254.8
-     - 199.6
-     - 170.3
-     - 12.6
+     - 253.6
+     - 198.4
+     - 169.0
+     - 11.3
    * - ``clk_q``
      - 250.8
-     - 197.3
-     - 169.1
+     - 197.2
+     - 169.0
      - 12.6
    * - ``ring_clk``
-     - 246.5
-     - 195.1
-     - 167.2
+     - 246.8
+     - 195.4
+     - 167.5
      - 21.1
    * - ``scan_clk`` (shift)
-     - 268.4
-     - 208.0
-     - 175.3
-     - 21.5
+     - 268.1
+     - 207.6
+     - 174.9
+     - 22.1
 
 In ``func`` the scan chains carry no data, and their ports are timed only so that no path
 is left open. The resets have no budget.
@@ -257,7 +257,7 @@ is left open. The resets have no budget.
 Pins, supplies and layers
 -------------------------
 
-.. list-table:: Pins of the release run of commit b72d2d2
+.. list-table:: Pins of the release run of commit b607377
    :header-rows: 1
 
    * - edge
@@ -305,15 +305,15 @@ chip grid. The two drops add, so the chip budget must take the block's measured 
 block's figure assumes 2.0 mW per SRAM, the specification's estimate, and the
 standard-cell power of the bench's full-load window at TT.
 
-.. list-table:: Supply figures of one copy, release run of commit b72d2d2
+.. list-table:: Supply figures of one copy, release run of commit b607377
    :header-rows: 1
 
    * - figure
      - value
    * - static IR drop, ``VDD``
-     - 0.400% (2.80 mV)
+     - 0.399% (2.79 mV)
    * - static IR drop, ``VSS``
-     - 0.384% (2.69 mV)
+     - 0.383% (2.68 mV)
    * - power at full load, TT
      - 41.76 mW, of which the SRAMs 20.07 mW (estimate)
    * - power in idle with clocks running, TT
@@ -332,7 +332,7 @@ placed database, so the order of flops in a chain changes from run to run and is
 the routed netlist. The chip connects the chains of the eight copies as its test plan
 requires.
 
-.. list-table:: Scan chains, release run of commit b72d2d2
+.. list-table:: Scan chains, release run of commit b607377
    :header-rows: 1
 
    * - chain
@@ -416,8 +416,8 @@ transition at every port.
 
 Each corner has two models. ``kamet_ddc_func_CORNER.lib`` holds the latest arrivals and
 ``kamet_ddc_func_CORNER_early.lib`` the earliest, which must be read as the minimum
-library (``read_liberty -min``). The earliest clock-to-output is 18 to 36 ps sooner than
-the latest at SS (11 to 18 ps at FF), so a late model alone would hide that much hold at
+library (``read_liberty -min``). The earliest clock-to-output is 18 to 39 ps sooner than
+the latest at SS (12 to 18 ps at FF), so a late model alone would hide that much hold at
 the chip. The divided clocks are made inside the block, so the sample ports are modelled
 against ``clk_core`` at its pin. The block samples them on every second core edge
 (``clk_s``), which the chip's constraints must state as a multicycle of two core periods
