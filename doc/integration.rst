@@ -424,7 +424,13 @@ against ``clk_core`` at its pin. The block samples them on every second core edg
 on those paths. The chip should time the models with propagated clocks: with ideal clocks
 OpenSTA subtracts the model's clock tree delay from its arcs.
 
-The LEF obstructs M1 to M7 over the whole die and has no antenna figures. Copies must be
+Hold inside the block is +2.4 ps at FF with the block alone, timed with its own
+constraints, which assume a driving cell on each clock pin. A chip that times the copies
+flat, with its own tree at their clock pins, must check the block's internal hold paths
+there too, since those few ps are all the margin they keep.
+
+The LEF obstructs M1 to M7 over the whole die. The kit gives no antenna rules and its
+cells no antenna figures, so the LEF has none either. Copies must be
 placed with their origin on a 0.576 um grid, the common multiple of the M3 to M7 track
 pitches. In a trial top of two copies, a copy placed at a 20 um offset left the router
 no access point for ``clk_core``. Two copies 8 um apart on the grid routed with no
