@@ -221,8 +221,8 @@ Open items
   changes something. Routing only the changed nets with every other wire held failed
   sign-off's routing check in the release candidate of e71fd47, because OpenRCX in the
   repair pass had rewritten the kept wires (run record "ECO routing of the changed nets
-  only"). Extraction in a session of its own is the fix and has not been run through
-  sign-off.
+  only"). With extraction in a session of its own a trial kept the wires intact, but
+  it was not run through sign-off and is not in the flow.
 * Internal hold at FF is +2.4 ps with the block alone. The chip's flat timing, with the
   chip's clock tree at the block's pins, must confirm it.
 * The ring-reset bound of the specification assumes a bounded slot wait, which close

@@ -127,5 +127,36 @@ were clean, and the 700,000 violations of the first attempt above came from them
 not from the router's reading of a good wire.
 
 The run was stopped after the routing check, and the ECO step went back to the full
-reroute of b607377, which released. The fix is to extract in a session that writes no
-database and to read its SPEF in the repair pass.
+reroute of b607377, which released.
+
+Extraction in a session of its own
+----------------------------------
+
+A second trial moved the extraction of each repair pass into a session that writes no
+database; the repair pass reads its SPEF. It ran on the routed block of b607377 at the
+6 ps margin, on 8 threads, and kept out of the flow. The held wires now reach the
+router intact:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO output
+     - wire entries
+     - net ``_00000_``
+     - DRT ``check_drc`` markers
+   * - full reroute (release run of b607377)
+     - not counted
+     - rerouted
+     - 152
+   * - changed nets only, extraction in its own session
+     - 1,936,911
+     - 38, as routed
+     - 255
+
+The ECO routed the same 503 changed and 3,781 freed nets, with 0 router violations in
+26.4 minutes, and left +4.8 ps of hold at FF in both modes. Sign-off's routing check
+passed the release run's ECO output with 0 violations, so the 152 markers that
+``check_drc`` finds on it are a baseline of that command on a database read back. The
+103 more on the trial's output (61 corner spacing, 35 end-of-line keep-out) were not
+examined, and the trial did not reach GDS or sign-off, so routing only the changed nets
+stays out of the flow.

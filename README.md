@@ -94,8 +94,10 @@ Open: nothing stands in `signoff/pending`.
   (e71fd47) and failed sign-off's routing check with 20,189 violations. The repair passes
   run OpenRCX in the session that writes the database, and `extract_parasitics` rewrites
   every wire there and drops the router's patches, so the held wires were already
-  damaged (`runs/trial_eco_changed_nets.rst`). The fix, extraction in a session of its
-  own, has not been run through sign-off, and the flow keeps the full reroute.
+  damaged (`runs/trial_eco_changed_nets.rst`). With extraction in a session of its own,
+  a trial kept the held wires intact and routed with 0 router violations, but the
+  router's DRC check found 103 more markers than on the released ECO output, unexamined,
+  and it did not reach sign-off. The flow keeps the full reroute.
 
 Known weaknesses:
 - Internal hold at FF is +2.4 ps in the block alone. The ECO works to 3 ps. Timed flat at
