@@ -124,7 +124,7 @@ class Case:
                 edges.append((edge, marks[-1]))
         return edges
 
-    def schedule(self, b):
+    def schedule(self, b, edges):
         """First output and gain of every slot of bin b that is reached, in order.
 
         Slot k after a restart at Q edge Q0 for mark m starts at S edge Q0 + 2(b + 2 + kR)
@@ -133,7 +133,6 @@ class Case:
         """
         start = self.register(b, 3)
         increment = self.register(b, 2)
-        edges = self.restarts()
         firsts = []
         gains = []
         for position, (edge, m) in enumerate(edges):
@@ -184,7 +183,8 @@ def main():
             failures += 1
             continue
 
-        slots = [case.schedule(b) for b in range(NUM_BINS)]
+        edges = case.restarts()
+        slots = [case.schedule(b, edges) for b in range(NUM_BINS)]
         near = {n for m, mark in enumerate(case.marks) if mark for n in range(m, m + 2 * ROUND)}
         compared = 0
         near_marks = 0
