@@ -10,15 +10,17 @@ if {$eco_mode ni {hold setup}} {
   error "ECO_MODE is '$eco_mode', not hold or setup"
 }
 set delays [expr {$eco_mode eq "setup" ? {max min} : {min}}]
-# Slack (ps) that the repairs work to. The block is routed again after a repair, and in
-# the first full run with this step a hold repair to 0 ps came back at -0.3 ps, so hold
-# keeps 3 ps.
-set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 3}]
+# Slack (ps) that the repairs work to. Hold keeps 6 ps. Routing the changed nets and the
+# nets freed over their cells took up to 1.3 ps of a 3 ps margin in a trial, and the rest
+# is left for the chip: timed flat at the top, the block's clock pins see the chip's tree
+# instead of the driver that the block's constraints assume.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 6}]
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set pass [expr {[env_var_exists_and_non_empty ECO_PASS] ? $::env(ECO_PASS) : "stage"}]
 
 # The stage runs this script again in a session of its own for each mode's repair
-# (ECO_PASS func or shift) and each check of the result (check_func, check_shift).
+# (ECO_PASS func or shift) and the extraction ahead of it (extract), pin access (access),
+# the detailed route (route) and each check of the result (check_func, check_shift).
 # OpenSTA cannot drop constraints once read, and an input delay with a reference pin
 # cannot be replaced, so every mode needs a fresh session. A repair pass writes its
 # database only when it changed something, and returns the number of cells and nets
@@ -29,7 +31,7 @@ proc run_pass {pass input output} {
   set ::env(ECO_PASS_OUTPUT) $output
   exec {*}$::env(OPENROAD_CMD) -no_splash [info script] >@ stdout 2>@ stderr
   unset ::env(ECO_PASS)
-  if {$output eq ""} {
+  if {$pass ni {func shift}} {
     return 0
   }
   set changes [open $::env(OBJECTS_DIR)/$output.changes]
@@ -43,9 +45,11 @@ switch -glob $pass {
     # Repair pass
     set input $::env(ECO_PASS_INPUT)
     set output $::env(ECO_PASS_OUTPUT)
+    set spef $::env(OBJECTS_DIR)/$input.$corner.spef
+    run_pass extract $input $spef
     eco::load $::env(RESULTS_DIR)/$input.odb
     remove_fillers
-    eco::extract $::env(OBJECTS_DIR)/$input.$corner.spef
+    eco::read_parasitics $spef
     eco::read_constraints $pass
     eco::report_timing "Before the ECO, $pass at $corner" $corner $delays
 
@@ -67,7 +71,8 @@ switch -glob $pass {
     set cells [eco::cell_changes $masters]
     set nets [eco::net_changes $pins]
 
-    # The router keeps every wire it finds and routes only nets without one.
+    # Changed nets lose their wire here and get new guides from the incremental global
+    # route. The route pass routes only the nets without a wire.
     foreach name $nets {
       set wire [[[ord::get_db_block] findNet $name] getWire]
       if {$wire ne "NULL"} {
@@ -110,7 +115,9 @@ switch -glob $pass {
     # Timing of the result with fresh extraction
     set mode [string range $pass 6 end]
     eco::load $::env(RESULTS_DIR)/$::env(ECO_PASS_INPUT).odb
-    eco::extract $::env(OBJECTS_DIR)/$::env(ECO_PASS_INPUT).$corner.spef
+    set spef $::env(OBJECTS_DIR)/$::env(ECO_PASS_INPUT).$corner.spef
+    eco::extract $spef
+    eco::read_parasitics $spef
     eco::read_constraints $mode
     eco::report_timing "$::env(ECO_PASS_INPUT), $mode at $corner, fresh extraction" $corner $delays
   }
@@ -135,49 +142,69 @@ switch -glob $pass {
       puts [format "ECO %s: nothing to repair, %s.odb copied to %s.odb in %d s" $eco_mode $input \
         $output [expr {[clock seconds] - $start}]]
     } else {
-      read_db $::env(RESULTS_DIR)/$routed.odb
-      puts "Nets to route: [llength [eco::unrouted_nets]]"
-
-      # Every signal wire is dropped and the block is routed again from the guides that
-      # the incremental global routes left in the database. Kept wires, held as special
-      # wiring, crashed the router while it wrote its access points back (signal 11 in
-      # dbITerm::setAccessPoint) in the first full run with this step.
-      set dropped 0
-      foreach net [[ord::get_db_block] getNets] {
-        if {[eco::routable $net] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr dropped
-        }
-      }
-      puts "Wires dropped for detailed routing: $dropped"
-      if {![grt::have_routes]} {
-        error "the ECO's database has no global routes"
-      }
-
-      # Detailed routing with the route step's settings, fill and supplies
-      set_thread_count $::env(NUM_CORES)
-      set arguments {}
-      append_env_var arguments OR_SEED -or_seed 1
-      append_env_var arguments OR_K -or_k 1
-      append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-      detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/${output}_maze.log -verbose 1 {*}$arguments
-      set violations [detailed_route_num_drvs]
-      check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
-      if {![design_is_routed]} {
-        error "the ECO left nets unrouted"
-      }
-      filler_placement $::env(FILL_CELLS)
-      check_placement
-      global_connect
-      write_db $::env(RESULTS_DIR)/$output.odb
-      puts [format "ECO %s: %d routing violations, %s.odb written in %.1f min" $eco_mode \
-        $violations $output [expr {([clock seconds] - $start) / 60.0}]]
-
+      run_pass access $routed ${output}_access
+      run_pass route ${output}_access $output
+      puts [format "ECO %s: %s.odb written in %.1f min" $eco_mode $output \
+        [expr {([clock seconds] - $start) / 60.0}]]
       foreach mode {func shift} {
         run_pass check_$mode $output ""
       }
     }
+  }
+
+  extract {
+    # Extraction in a session that writes no database (see eco::extract)
+    eco::load $::env(RESULTS_DIR)/$::env(ECO_PASS_INPUT).odb
+    eco::extract $::env(ECO_PASS_OUTPUT)
+  }
+
+  access {
+    # Pin access for every cell, on the netlist with its wires, before any wire is held
+    read_db $::env(RESULTS_DIR)/$::env(ECO_PASS_INPUT).odb
+    set_thread_count $::env(NUM_CORES)
+    pin_access
+    write_db $::env(RESULTS_DIR)/$::env(ECO_PASS_OUTPUT).odb
+  }
+
+  route {
+    # Detailed route of the changed nets with every other wire held, then fill and supplies
+    read_db $::env(RESULTS_DIR)/$::env(ECO_PASS_INPUT).odb
+    set output $::env(ECO_PASS_OUTPUT)
+    if {![grt::have_routes]} {
+      error "the ECO's database has no global routes"
+    }
+    set changed [eco::unrouted_nets]
+    lassign [eco::hold_wires] held freed
+    puts "Nets to route: [llength $changed] changed and [llength $freed] freed over their cells,\
+      with [llength $held] wires held"
+
+    # The router's own pin access skips the pins of nets that carry special wiring, and
+    # writing its results back then crashed (signal 11 in dbITerm::setAccessPoint). It
+    # takes the access pass's result from the database instead.
+    set_thread_count $::env(NUM_CORES)
+    set arguments {}
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/${output}_maze.log -verbose 1 -no_pin_access {*}$arguments
+    eco::release_wires $held
+    set violations [detailed_route_num_drvs]
+
+    set unrouted [eco::unrouted_nets]
+    if {[llength $unrouted] > 0} {
+      error "the ECO left [llength $unrouted] nets without a wire: [join [lrange $unrouted 0 19] {, }]"
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
+    if {![design_is_routed]} {
+      error "the ECO left nets unrouted"
+    }
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    write_db $::env(RESULTS_DIR)/$output.odb
+    puts "ECO route: [expr {[llength $changed] + [llength $freed]}] nets routed,\
+      $violations routing violations"
   }
 
   default {
