@@ -276,7 +276,7 @@ foreach entry $::sram_clock_nets {
     lappend buffers $buffer
   }
   $pin connect $input
-  lappend sram_chains [list $name $pin $net [llength $buffers] $sram_index]
+  lappend sram_chains [list $name $pin [llength $buffers] $sram_index]
   dict set chain_last $sram_index [lindex $buffers end]
   incr sram_index
 }
@@ -285,7 +285,7 @@ detailed_placement
 foreach pass {1 2} {
   estimate_parasitics -placement
   foreach chain $sram_chains {
-    lassign $chain name pin net repeaters index
+    lassign $chain name pin repeaters index
     set branch [flow::clock_branch $pin]
     set target [expr {max([dict get $branch_mean $branch] - $::env(SRAM_CLOCK_ADVANCE),
                           [dict get $branch_latest $branch] - $::env(SRAM_CLOCK_SKEW))}]
