@@ -10,17 +10,17 @@ if {$eco_mode ni {hold setup}} {
   error "ECO_MODE is '$eco_mode', not hold or setup"
 }
 set delays [expr {$eco_mode eq "setup" ? {max min} : {min}}]
-# Slack (ps) that the repairs work to. Hold keeps 6 ps. Routing the changed nets and the
-# nets freed over their cells took up to 1.3 ps of a 3 ps margin in a trial, and the rest
-# is left for the chip: timed flat at the top, the block's clock pins see the chip's tree
-# instead of the driver that the block's constraints assume.
+# Slack (ps) that the repairs work to. Hold keeps 6 ps. Routing the changed nets took up
+# to 1.3 ps of it in trials, and the rest is left for the chip: timed flat at the top, the
+# block's clock pins see the chip's tree instead of the driver that the block's
+# constraints assume.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 6}]
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set pass [expr {[env_var_exists_and_non_empty ECO_PASS] ? $::env(ECO_PASS) : "stage"}]
 
 # The stage runs this script again in a session of its own for each mode's repair
-# (ECO_PASS func or shift) and the extraction ahead of it (extract), pin access (access),
-# the detailed route (route) and each check of the result (check_func, check_shift).
+# (ECO_PASS func or shift) and the extraction ahead of it (extract), the detailed route
+# (route) and each check of the result (check_func, check_shift).
 # OpenSTA cannot drop constraints once read, and an input delay with a reference pin
 # cannot be replaced, so every mode needs a fresh session. A repair pass writes its
 # database only when it changed something, and returns the number of cells and nets
@@ -142,8 +142,7 @@ switch -glob $pass {
       puts [format "ECO %s: nothing to repair, %s.odb copied to %s.odb in %d s" $eco_mode $input \
         $output [expr {[clock seconds] - $start}]]
     } else {
-      run_pass access $routed ${output}_access
-      run_pass route ${output}_access $output
+      run_pass route $routed $output
       puts [format "ECO %s: %s.odb written in %.1f min" $eco_mode $output \
         [expr {([clock seconds] - $start) / 60.0}]]
       foreach mode {func shift} {
@@ -158,43 +157,33 @@ switch -glob $pass {
     eco::extract $::env(ECO_PASS_OUTPUT)
   }
 
-  access {
-    # Pin access for every cell, on the netlist with its wires, before any wire is held
-    read_db $::env(RESULTS_DIR)/$::env(ECO_PASS_INPUT).odb
-    set_thread_count $::env(NUM_CORES)
-    pin_access
-    write_db $::env(RESULTS_DIR)/$::env(ECO_PASS_OUTPUT).odb
-  }
-
   route {
-    # Detailed route of the changed nets with every other wire held, then fill and supplies
+    # Detailed route of the changed nets, then fill and supplies. Every other net keeps its
+    # wire as routed: the router takes the nets without a wire from their new guides and
+    # moves a kept wire only where it must, to clear a violation.
     read_db $::env(RESULTS_DIR)/$::env(ECO_PASS_INPUT).odb
     set output $::env(ECO_PASS_OUTPUT)
     if {![grt::have_routes]} {
       error "the ECO's database has no global routes"
     }
     set changed [eco::unrouted_nets]
-    lassign [eco::hold_wires] held freed
-    puts "Nets to route: [llength $changed] changed and [llength $freed] freed over their cells,\
-      with [llength $held] wires held"
+    set prints [eco::wire_prints]
+    puts "Nets to route: [llength $changed], with [dict size $prints] wires kept"
 
-    # The router's own pin access skips the pins of nets that carry special wiring, and
-    # writing its results back then crashed (signal 11 in dbITerm::setAccessPoint). It
-    # takes the access pass's result from the database instead.
     set_thread_count $::env(NUM_CORES)
     set arguments {}
     append_env_var arguments OR_SEED -or_seed 1
     append_env_var arguments OR_K -or_k 1
     append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     detailed_route -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/${output}_maze.log -verbose 1 -no_pin_access {*}$arguments
-    eco::release_wires $held
+      -output_maze $::env(RESULTS_DIR)/${output}_maze.log -verbose 1 {*}$arguments
     set violations [detailed_route_num_drvs]
 
     set unrouted [eco::unrouted_nets]
     if {[llength $unrouted] > 0} {
       error "the ECO left [llength $unrouted] nets without a wire: [join [lrange $unrouted 0 19] {, }]"
     }
+    set moved [eco::moved_wires $prints]
     check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
     if {![design_is_routed]} {
       error "the ECO left nets unrouted"
@@ -203,8 +192,8 @@ switch -glob $pass {
     check_placement
     global_connect
     write_db $::env(RESULTS_DIR)/$output.odb
-    puts "ECO route: [expr {[llength $changed] + [llength $freed]}] nets routed,\
-      $violations routing violations"
+    puts "ECO route: [llength $changed] changed nets routed, [llength $moved] kept wires\
+      changed by the router, $violations routing violations"
   }
 
   default {

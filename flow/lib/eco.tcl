@@ -155,126 +155,27 @@ proc eco::net_changes {pins} {
   return $changed
 }
 
-# The detailed router of this OpenROAD reads a routed net's wire back with gaps and
-# zero-length segments: on the routed block, an ECO's first iteration reported 1.2 million
-# violations and broken connectivity on nets that it had not touched, and 700,000 with the
-# guides of every wired net removed. Every wire that is
-# kept is therefore shown to the router as special wiring of its net, shape for shape,
-# which the router reads as plain rectangles and routes around. The net's own wire stays
-# in the database, detached from the net while the router runs.
-#
-# A kept wire cannot move, so a wire on M1 to M3 over a cell that a changed net reaches
-# is not kept: it would block the new pin access. Such a wire is destroyed, and its net is
-# routed again from its guides. Returns the special wires (for release_wires) and the
-# names of the nets whose wires were destroyed.
-proc eco::hold_wires {} {
-  set block [ord::get_db_block]
-  set bucket 2000
-
-  # Cells on nets without a wire, by bucket of the die
-  set clear [dict create]
-  foreach name [eco::unrouted_nets] {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set rect [list [expr {[$box xMin] - 200}] [$box yMin] [expr {[$box xMax] + 200}] [$box yMax]]
-      foreach key [eco::buckets $rect $bucket] {
-        dict lappend clear $key $rect
-      }
-    }
-  }
-
-  set held {}
-  set freed {}
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
+# Entry count and length of the wire of every routed net, to tell which wires the router
+# changed
+proc eco::wire_prints {} {
+  set prints [dict create]
+  foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
+    if {[eco::routable $net] && $wire ne "NULL"} {
+      dict set prints [$net getName] [list [$wire count] [$wire length]]
     }
-    set boxes {}
-    set blocking 0
-    set walker [odb::dbWirePathItr]
-    $walker begin $wire
-    while {!$blocking && [$walker getNextPath $path]} {
-      while {[$walker getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        set box [$shape getBox]
-        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {[$shape isVia]} {
-          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-          lassign [$shape getViaXY] x y
-          lappend boxes [list $via $x $y]
-          set level [[$via getTopLayer] getRoutingLevel]
-        } else {
-          lappend boxes [list [$shape getTechLayer] {*}$rect]
-          set level [[$shape getTechLayer] getRoutingLevel]
-        }
-        if {$level <= 3 && [eco::overlaps_any $rect $clear $bucket]} {
-          set blocking 1
-          break
-        }
-      }
-    }
-    $walker -delete
-    if {$blocking} {
-      odb::dbWire_destroy $wire
-      lappend freed [$net getName]
-      continue
-    }
-    if {[llength [$net getGuides]] > 0} {
-      $net clearGuides
-    }
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach item $boxes {
-      odb::dbSBox_create $special {*}$item COREWIRE
-    }
-    $net setSpecial
-    $wire detach
-    lappend held [list $special $wire]
   }
-  return [list $held $freed]
+  return $prints
 }
 
-# Keys of the square buckets (side in dbu) that a rectangle {x0 y0 x1 y1} touches
-proc eco::buckets {rect side} {
-  lassign $rect x0 y0 x1 y1
-  set keys {}
-  for {set i [expr {$x0 / $side}]} {$i <= $x1 / $side} {incr i} {
-    for {set j [expr {$y0 / $side}]} {$j <= $y1 / $side} {incr j} {
-      lappend keys $i,$j
+# Nets of a snapshot of wire_prints whose wire differs now
+proc eco::moved_wires {prints} {
+  set now [eco::wire_prints]
+  set moved {}
+  dict for {name print} $prints {
+    if {![dict exists $now $name] || [dict get $now $name] ne $print} {
+      lappend moved $name
     }
   }
-  return $keys
-}
-
-proc eco::overlaps_any {rect clear side} {
-  lassign $rect x0 y0 x1 y1
-  foreach key [eco::buckets $rect $side] {
-    if {![dict exists $clear $key]} {
-      continue
-    }
-    foreach other [dict get $clear $key] {
-      lassign $other a0 b0 a1 b1
-      if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# The router's write-back destroys the wire of every special net, so hold_wires detaches
-# each held wire from its net and this attaches it again.
-proc eco::release_wires {held} {
-  foreach pair $held {
-    lassign $pair special wire
-    set net [$special getNet]
-    odb::dbSWire_destroy $special
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-  }
+  return $moved
 }
