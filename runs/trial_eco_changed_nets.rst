@@ -1,12 +1,14 @@
 ECO routing of the changed nets only
 =====================================
 
-This trial ran the ECO step of commit e71fd47 (``flow/kamet_ddc/eco.tcl``, hold at the
-fast corner and then setup at the slow one) on the routed block of the release run of
-b72d2d2 (its ``5_3_fillcell.odb``), on 4 threads. The repairs were the same as in that
-run, since the database and the 3 ps hold margin were. Only the routing differed: the
-release run dropped every signal wire and routed the whole block again, and this trial
-routed only the nets that the repairs changed.
+The runs below led, in order, to the flow's ECO route: the wires that the repairs do not
+touch stay as routed, and the router takes only the changed nets. The first trial ran
+the ECO step of commit e71fd47 (``flow/kamet_ddc/eco.tcl``, hold at the fast corner and
+then setup at the slow one) on the routed block of the release run of b72d2d2 (its
+``5_3_fillcell.odb``), on 4 threads. The repairs were the same as in that run, since the
+database and the 3 ps hold margin were. Only the routing differed: the release run
+dropped every signal wire and routed the whole block again, and the trial routed only
+the nets that the repairs changed.
 
 Why the wires are held
 ----------------------
@@ -134,8 +136,7 @@ Extraction in a session of its own
 
 A second trial moved the extraction of each repair pass into a session that writes no
 database; the repair pass reads its SPEF. It ran on the routed block of b607377 at the
-6 ps margin, on 8 threads, and kept out of the flow. The held wires now reach the
-router intact:
+6 ps margin, on 8 threads. The held wires now reach the router intact:
 
 .. list-table::
    :header-rows: 1
@@ -158,5 +159,87 @@ The ECO routed the same 503 changed and 3,781 freed nets, with 0 router violatio
 passed the release run's ECO output with 0 violations, so the 152 markers that
 ``check_drc`` finds on it are a baseline of that command on a database read back. The
 103 more on the trial's output (61 corner spacing, 35 end-of-line keep-out) were not
-examined, and the trial did not reach GDS or sign-off, so routing only the changed nets
-stays out of the flow.
+examined at the time, and the trial did not reach GDS or sign-off.
+
+Held wires through sign-off
+---------------------------
+
+Commit 3b740d7 put the extraction session into the flow and kept the held wires. Its ECO
+step ran on the routed block of b607377 once more, on 8 threads pinned to 7 cores, and
+then fill, GDS and ``signoff run --only routing``. The repairs were those of the second
+trial (230 cells and 458 nets in ``func``, 25 cells and 50 nets in ``shift``); the
+router's iterations ended at 3,528, 718, 571, 22 and 0 violations, the ECO took 25.4
+minutes and hold at FF was +4.8 ps in both modes. Sign-off's routing check failed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 15 items passed, 444 s
+         fail rules/Corner_Spacing/M2: 51 ...
+         fail rules/Lef58EolKeepOut/M2: 24 ...
+         fail rules/Lef58EolKeepOut/M4: 9 ...
+         fail rules/Corner_Spacing/M4: 7 ...
+
+102 violations in all, 16 more in seven other rules, each of them between two nets.
+None involves one of the 503 changed nets. In 92 one net is a freed net that the router
+routed again from its guides and the other a held wire; in the other 10 neither net's
+wire changed its entry count or length. The router checks corner spacing and end-of-line
+rules between its own wires, but not against special wiring, which is how the held wires
+were shown to it. These are the extra markers that ``check_drc`` had found.
+
+Kept wires as ordinary wires
+----------------------------
+
+With the extraction in a session of its own nothing damages the kept wires, so the
+reason for holding them as special wiring was gone. Two routes were tried side by side
+from the same repair output, each on 7 threads, each followed by fill, GDS and
+``signoff run --only routing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - input of the detailed route
+     - first iterations
+     - route
+     - sign-off routing
+   * - plain
+     - the repair output: 503 nets without a wire, 47,966 wires kept as they were routed
+     - 149, 27, 18 violations, then 0
+     - 19.8 min (8.7 of them pin access)
+     - passed, 6 of 6 items
+   * - held, then plain
+     - the held-wire ECO output above, every net wired
+     - 42, 42, 42, then 0
+     - 19.8 min after the 25.4 of the held route
+     - passed, 6 of 6 items
+
+In the plain route the router took the kept wires as they were. Comparing each net's
+wire (entry count and length) before and after, it routed the 503 changed nets and
+changed 17 of the 47,966 kept wires. Timed with fresh extraction, as the flow's check
+passes time it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack (ps)
+     - before the ECO
+     - held wires
+     - plain route
+   * - hold ``func`` FF
+     - −2.8
+     - +4.8
+     - +5.5
+   * - hold ``shift`` FF
+     - −0.8
+     - +4.8
+     - +5.5
+   * - setup ``func`` SS
+     - not timed
+     - +23.7
+     - +23.7
+
+The flow takes the plain route (7a3bd4b): each repair pass reads parasitics extracted in
+a session that writes no database, changed nets lose their wire and get new guides from
+the incremental global route, and one detailed route takes the nets without a wire and
+leaves every other wire as it is unless it must move one. The separate pin-access
+session and the holding of wires went with it.
