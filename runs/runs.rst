@@ -152,6 +152,45 @@ the tool's own lines are in this folder.
      - 0
      - 48,176
      - SIGNOFF PASS; every own check and the views check passed; exit status 0
+   * - ECO trial, extraction in its own session (``trial_eco_changed_nets.rst``)
+     - ahead of 3b740d7
+     - ECO step on b607377's routed block, 8 threads, no GDS
+     - +23.7 / 0 (``func``)
+     - +4.8 (both modes), fresh extraction
+     - not run
+     - 0 router violations, 255 ``check_drc`` markers
+     - not read
+     - held wires intact; the extra markers were left for the next trial
+   * - ECO trial, held wires through sign-off (``trial_eco_changed_nets.rst``)
+     - 3b740d7
+     - ECO step on b607377's routed block, fill, GDS, sign-off's routing check
+     - +23.7 / 0 (``func``)
+     - +4.8 (both modes), fresh extraction
+     - 0
+     - 102 (routing check)
+     - not read
+     - spacing violations between freed and held wires, which the router does not check
+       against special wiring
+   * - ECO trials, kept wires as ordinary wires (``trial_eco_changed_nets.rst``)
+     - ahead of 7a3bd4b
+     - detailed route of b607377's repaired block, fill, GDS, sign-off's routing check
+     - +23.7 / 0 (``func``)
+     - +5.5 (both modes), fresh extraction
+     - 0
+     - 0 (routing check)
+     - not read
+     - both the plain route and a plain pass over the held-wire result passed; the flow
+       takes the plain route
+   * - release run (``full_run_7a3bd4b.rst``)
+     - 7a3bd4b
+     - one ``make signoff`` from a clean checkout: GDS, ECO step routing the changed
+       nets only, sign-off, own checks, views
+     - +23.7 / 0 (``func``)
+     - +5.5 (``func`` and ``shift``)
+     - 0
+     - 0
+     - 48,368
+     - SIGNOFF PASS; every own check and the views check passed; exit status 0
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its
