@@ -7,8 +7,8 @@ with its own clock tree, power grid, scan chains and register-ring node. This pa
 what the chip must provide to each copy and what it can rely on in return. What the
 ports carry and how the registers work is in the interface document.
 
-Measured figures come from the release run of commit b607377 (run record "Release run
-of b607377"), which signed off. They stand in the tables whose headings name that run.
+Measured figures come from the release run of commit 7a3bd4b (run record "Release run
+of 7a3bd4b"), which signed off. They stand in the tables whose headings name that run.
 
 Clocks
 ------
@@ -50,7 +50,7 @@ against the mean arrival of the registers it talks to (``sample_ports`` for the 
 ports, ``root`` for ``div_sync``), not against the pin. The eight copies are identical,
 so their pins can be balanced to one another directly.
 
-.. list-table:: Clock insertion delay in ps from the clock pin, func, release run of commit b607377
+.. list-table:: Clock insertion delay in ps from the clock pin, func, release run of commit 7a3bd4b
    :header-rows: 1
 
    * - branch
@@ -63,38 +63,38 @@ so their pins can be balanced to one another directly.
      - ``clk_core``
      - divider, ``div_sync`` capture, idle, reset synchronizers, configuration
      - 769
-     - 232.6 / 250.1 / 271.7
-     - 152.1 / 165.3 / 180.5
+     - 232.8 / 249.9 / 272.6
+     - 152.2 / 165.0 / 181.1
    * - ``core_datapath``
      - ``clk_core``
      - MAC units
      - 1,868
-     - 234.3 / 243.3 / 250.2
-     - 151.0 / 157.4 / 161.8
+     - 234.3 / 243.2 / 250.0
+     - 150.9 / 157.3 / 161.8
    * - ``sample_ports``
      - ``clk_s``
      - port registers
      - 269
-     - 242.2 / 247.0 / 253.9
-     - 159.3 / 163.2 / 168.8
+     - 242.3 / 247.0 / 253.3
+     - 159.3 / 163.1 / 168.3
    * - ``sample_datapath``
      - ``clk_s``
      - packer, history banks, adder tree
      - 2,130
-     - 225.1 / 254.4 / 292.0
-     - 152.1 / 169.7 / 196.6
+     - 225.1 / 254.2 / 291.8
+     - 152.1 / 169.6 / 196.5
    * - ``quarter``
      - ``clk_q``
      - gain engine, coefficient banks
      - 757
-     - 223.1 / 250.7 / 274.1
-     - 150.4 / 169.0 / 181.1
+     - 223.0 / 250.7 / 274.0
+     - 150.3 / 169.0 / 181.7
    * - ``ring``
      - ``ring_clk``
      - ring node
      - 322
-     - 235.1 / 246.8 / 267.9
-     - 156.4 / 167.5 / 184.6
+     - 235.1 / 246.9 / 268.7
+     - 156.5 / 167.5 / 185.4
 
 The SRAM clock pins stand up to 67 ps ahead of the latest register of their domain at SS,
 on branches of their own, and every domain is within the 80 ps skew limit. Sign-off
@@ -173,7 +173,7 @@ up to the setup slack, or earlier by up to the hold slack. The budgets assume a
 larger load uses up slack. With the Liberty models the chip times these paths directly,
 and the budgets say what the block was signed off against.
 
-.. list-table:: Port budgets, and worst slack over SS, TT and FF in the release run of commit b607377 (ps)
+.. list-table:: Port budgets, and worst slack over SS, TT and FF in the release run of commit 7a3bd4b (ps)
    :header-rows: 1
 
    * - ports
@@ -184,40 +184,40 @@ and the budgets say what the block was signed off against.
    * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``
      - ``func``, ``clk_s``
      - input 850
-     - 843.5
-     - 835.1
+     - 842.0
+     - 835.4
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``
      - ``func``, ``clk_s``
      - output 750
-     - 850.8
-     - 798.5
+     - 853.8
+     - 798.4
    * - ``div_sync``
      - ``func``, ``clk_core``
      - input 470
-     - 375.1
-     - 418.7
+     - 376.3
+     - 417.8
    * - ``ring_in_valid``, ``ring_in_data``
      - ``func``, ``ring_clk``
      - input 9,000
-     - 9,546.6
-     - 9,050.2
+     - 9,549.8
+     - 9,050.3
    * - ``ring_out_valid``, ``ring_out_data``
      - ``func``, ``ring_clk``
      - output 9,000
-     - 10,123.3
-     - 9,080.6
+     - 10,126.2
+     - 9,081.7
    * - ``scan_in``, ``scan_out``
      - ``func``, ``clk_core`` (chain 7 on ``ring_clk``)
      - input and output 470
-     - 163.2
-     - 421.4
+     - 161.9
+     - 420.9
    * - every port but the clocks, the resets and ``scan_mode``
      - ``shift``, ``scan_clk``
      - input and output 2,000
-     - 6,836.4
-     - 1,944.9
+     - 6,844.8
+     - 1,945.9
 
-.. list-table:: Mean clock arrival that the budgets count from, release run of commit b607377 (ps from the clock pin)
+.. list-table:: Mean clock arrival that the budgets count from, release run of commit 7a3bd4b (ps from the clock pin)
    :header-rows: 1
 
    * - clock
@@ -226,30 +226,30 @@ and the budgets say what the block was signed off against.
      - FF
      - port registers, largest offset from the mean at SS
    * - ``clk_core``
-     - 245.3
-     - 189.8
-     - 159.7
-     - 26.2
+     - 245.1
+     - 189.6
+     - 159.6
+     - 27.1
    * - ``clk_s``
-     - 253.6
-     - 198.4
-     - 169.0
-     - 11.3
+     - 253.5
+     - 198.3
+     - 168.9
+     - 11.1
    * - ``clk_q``
-     - 250.8
+     - 250.7
      - 197.2
      - 169.0
      - 12.6
    * - ``ring_clk``
-     - 246.8
+     - 246.9
      - 195.4
      - 167.5
-     - 21.1
+     - 21.8
    * - ``scan_clk`` (shift)
-     - 268.1
-     - 207.6
-     - 174.9
-     - 22.1
+     - 268.0
+     - 207.5
+     - 174.8
+     - 23.1
 
 In ``func`` the scan chains carry no data, and their ports are timed only so that no path
 is left open. The resets have no budget.
@@ -257,7 +257,7 @@ is left open. The resets have no budget.
 Pins, supplies and layers
 -------------------------
 
-.. list-table:: Pins of the release run of commit b607377
+.. list-table:: Pins of the release run of commit 7a3bd4b
    :header-rows: 1
 
    * - edge
@@ -305,7 +305,7 @@ chip grid. The two drops add, so the chip budget must take the block's measured 
 block's figure assumes 2.0 mW per SRAM, the specification's estimate, and the
 standard-cell power of the bench's full-load window at TT.
 
-.. list-table:: Supply figures of one copy, release run of commit b607377
+.. list-table:: Supply figures of one copy, release run of commit 7a3bd4b
    :header-rows: 1
 
    * - figure
@@ -315,7 +315,7 @@ standard-cell power of the bench's full-load window at TT.
    * - static IR drop, ``VSS``
      - 0.383% (2.68 mV)
    * - power at full load, TT
-     - 41.76 mW, of which the SRAMs 20.07 mW (estimate)
+     - 41.77 mW, of which the SRAMs 20.07 mW (estimate)
    * - power in idle with clocks running, TT
      - 16.08 mW, of which the SRAMs 14.21 mW (estimate)
 
@@ -332,7 +332,7 @@ placed database, so the order of flops in a chain changes from run to run and is
 the routed netlist. The chip connects the chains of the eight copies as its test plan
 requires.
 
-.. list-table:: Scan chains, release run of commit b607377
+.. list-table:: Scan chains, release run of commit 7a3bd4b
    :header-rows: 1
 
    * - chain
@@ -424,10 +424,10 @@ against ``clk_core`` at its pin. The block samples them on every second core edg
 on those paths. The chip should time the models with propagated clocks: with ideal clocks
 OpenSTA subtracts the model's clock tree delay from its arcs.
 
-Hold inside the block is +2.4 ps at FF with the block alone, timed with its own
-constraints, which assume a driving cell on each clock pin. A chip that times the copies
-flat, with its own tree at their clock pins, must check the block's internal hold paths
-there too, since those few ps are all the margin they keep.
+Hold inside the block is +5.5 ps at FF in both modes with the block alone, timed with
+its own constraints, which assume a driving cell on each clock pin. A chip that times the
+copies flat, with its own tree at their clock pins, must check the block's internal hold
+paths there too, since those few ps are all the margin they keep.
 
 The LEF obstructs M1 to M7 over the whole die. The kit gives no antenna rules and its
 cells no antenna figures, so the LEF has none either. Copies must be
