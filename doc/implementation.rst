@@ -10,7 +10,7 @@ history of earlier runs.
 What was run
 ------------
 
-The figures are those of the release run of commit b607377. A fresh clone with an empty
+The figures are those of the release run of commit 7a3bd4b. A fresh clone with an empty
 build folder ran one command, once, from start to end:
 
 .. code-block:: text
@@ -23,12 +23,18 @@ stitching, clock tree with clock taps and SRAM branches, hold repair at FF in ``
 and then in ``shift``, global and detailed routing, the ECO step, fill and GDS), then
 runs ``signoff run signoff/kamet_ddc.toml --record`` on the result, the project's own
 checks (``make checks``), and builds and reads back the hand-off views
-(``make views-check``). It ended with exit status 0 after 2 hours 16 minutes: SIGNOFF
+(``make views-check``). It ended with exit status 0 after 2 hours 19 minutes: SIGNOFF
 PASS, with 28 checks passed and six that had nothing to judge, every own check passed,
-and the views check passed. The run record "Release run of b607377" has the tool's
+and the views check passed. The run record "Release run of 7a3bd4b" has the tool's
 lines, and the run table ("Runs") places it among the earlier runs. Later commits leave
-every file that the flow reads as it was; they add the ``close_marks`` bench test, the
-model's check of the outputs near frame marks and that check in CI.
+every file that the flow reads as it was and add records and documents only.
+
+The ECO step works on the routed block. It repairs hold at FF in both modes to a 6 ps
+margin, and setup, slew and capacitance at SS, timing each with parasitics that a
+session of its own extracted, since OpenRCX rewrites the wires of the database it
+extracts. The nets whose pins changed then get new guides and are routed, and every
+other wire stays as the route step made it. In this run it added 255 hold buffers,
+routed 503 nets and moved 17 kept wires, with 0 router violations.
 
 CI runs ``.ci/run`` on every landing. It checks that the tools are installed and runs
 ``make ci``: the model's check of the bench cases, then lock, design, bench, coverage
@@ -64,7 +70,7 @@ OpenROAD, Yosys and signoff versions. The flow scripts carry no version of their
 Targets
 -------
 
-.. list-table:: Targets against the release run of commit b607377
+.. list-table:: Targets against the release run of commit 7a3bd4b
    :header-rows: 1
    :widths: 30 22 34 14
 
@@ -74,28 +80,28 @@ Targets
      - status
    * - setup in ``func``, SS / TT / FF
      - 0 at 941.2 ps, 3% uncertainty
-     - +20.2 / +295.5 / +353.7 ps
+     - +23.7 / +298.2 / +353.7 ps
      - met
    * - hold in ``func``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +16.6 / +7.9 / +2.4 ps
+     - +17.1 / +8.7 / +5.5 ps
      - met
    * - setup in ``shift``, SS / TT / FF
      - 0 at 10 ns
-     - +882.3 / +901.3 / +910.9 ps
+     - +882.3 / +901.3 / +911.0 ps
      - met
    * - hold in ``shift``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +16.6 / +7.9 / +2.4 ps
+     - +17.1 / +8.7 / +5.5 ps
      - met
    * - port budgets
      - 850, 750, 470 ps, ring 9 ns
-     - applied at every corner, and port registers at most 26.2 ps from the mean arrival
+     - applied at every corner, and port registers at most 27.1 ps from the mean arrival
        (``clk_core``, SS)
      - met
    * - clock slew at register pins, TT
      - 60 ps
-     - 34.8 ps
+     - 35.1 ps
      - met
    * - clock slew at every pin of the clock trees, SS, TT and FF (own check)
      - 100 ps, set in both SDCs
@@ -103,20 +109,20 @@ Targets
      - met
    * - data slew, capacitance
      - 320 ps, Liberty capacitance
-     - 309.3 ps, worst pin 20.87 of 23.04 fF
+     - 318.8 ps, worst pin 20.93 of 23.04 fF
      - met
    * - insertion delay at SS (own check)
      - 350 ps ``clk_core``, 420 ps divided
-     - 271.7 ps (``root``), 292.0 ps (``sample_datapath``)
+     - 272.6 ps (``root``), 291.8 ps (``sample_datapath``)
      - met
    * - skew within a domain, SS / FF (own check)
      - 80 ps
-     - ``clk_s`` 66.8 / 44.5, ``clk_core`` 39.1 / 29.5, ``clk_q`` 50.9 / 30.7,
-       ``ring_clk`` 32.8 / 28.2 ps
+     - ``clk_s`` 66.7 / 44.3, ``clk_core`` 39.8 / 30.2, ``clk_q`` 51.0 / 31.4,
+       ``ring_clk`` 33.5 / 28.9 ps
      - met
    * - skew at crossings, SS / FF (own check)
      - 80 ps
-     - 30.4 / 21.5 ps
+     - 30.4 / 21.4 ps
      - met
    * - throughput (bench ``workload``)
      - 2 core cycles an output
@@ -152,8 +158,8 @@ Targets
      - met
    * - cells
      - about 48,000 placed, ceiling 96,000
-     - 48,176 placed at sign-off (47,914 at placement, 2,097 hold buffers before
-       routing and 63 in the ECO), 42,547 logic cells after synthesis
+     - 48,368 placed at sign-off (47,914 at placement, 2,097 hold buffers before
+       routing and 255 in the ECO), 42,547 logic cells after synthesis
      - met
    * - starting utilization, aspect
      - 53%, 1.4:1
@@ -199,7 +205,7 @@ Not run, and estimates
   the SRAM part of the power and the IR drop, which assumes 2.0 mW per SRAM. The power
   check gives 20.07 mW for the six SRAMs at full load, about 3.3 mW each.
 * The SRAMs have no layout, and DRC and LVS took them as black boxes with their LEF pins.
-* The DRC deck's 25,878 markers in rules that stock blocks also break are not judged.
+* The DRC deck's 25,898 markers in rules that stock blocks also break are not judged.
 * The kit has no LVS deck, so LVS traced the metal of the GDS to the cells' pins and
   extracted no devices. It has no antenna rules either.
 * The slow and fast corners share one set of RC rules.
@@ -217,17 +223,12 @@ Not run, and estimates
 Open items
 ----------
 
-* The ECO step routes the whole block again (29 minutes on 8 threads) whenever a repair
-  changes something. Routing only the changed nets with every other wire held failed
-  sign-off's routing check in the release candidate of e71fd47, because OpenRCX in the
-  repair pass had rewritten the kept wires (run record "ECO routing of the changed nets
-  only"). With extraction in a session of its own a trial kept the wires intact, but
-  it was not run through sign-off and is not in the flow.
-* Internal hold at FF is +2.4 ps with the block alone. The chip's flat timing, with the
+* The hold margin before routing stays 5 ps. A lower one, which would move more hold
+  buffers into the ECO now that it routes only the changed nets, was not tried.
+* Internal hold at FF is +5.5 ps with the block alone. The chip's flat timing, with the
   chip's clock tree at the block's pins, must confirm it.
 * The ring-reset bound of the specification assumes a bounded slot wait, which close
   frame marks break (review B5); a ring reset during such a wait was not simulated.
-* The bench of the release commit ran without the ``close_marks`` test, which was added
-  after it and runs in CI.
 * The worst clock-path slew is 91.2 ps of 100, at an enable gate 55 um from its driver,
-  and the worst data slew 309.3 ps of 320.
+  and the worst data slew 318.8 ps of 320, on a scan-enable net that keeps the wire of
+  the route step.

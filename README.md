@@ -7,7 +7,7 @@ engine interpolates from a host-loaded fading sequence. One 16-bit complex outpu
 per input, 14 sample periods later. The block is hardened flat in ASAP7 at 1.0625 GHz with
 six SRAMs, and is configured over a register ring on its own clock.
 
-This is release 1.0 of the block. Its release run, one `make signoff` from a clean
+This is release 1.1 of the block. Its release run, one `make signoff` from a clean
 checkout, ended with exit status 0: SIGNOFF PASS from the machine's `signoff` command,
 every check of the project's own passed, and the hand-off views were built and read
 back. The block is signed off at the targets below.
@@ -22,31 +22,30 @@ channels, and the south band holds the datapath. It is drawn by
 ## Targets and results
 
 Every figure comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit b607377 with an empty build folder, run once from start to end. It built
+clone of commit 7a3bd4b with an empty build folder, run once from start to end. It built
 the flow from synthesis to GDS, ran the ECO step, `signoff run signoff/kamet_ddc.toml`,
 the project's own checks and the hand-off views with their read-back check. The record is
-`runs/full_run_b607377.rst`, `runs/signoff.csv` holds its sign-off figures, and
-`doc/implementation.rst` sets every target against them. Later commits change the
-testbench (a `close_marks` test, review B5), the model's check and CI, documents and
-records; every file that the flow reads is as it was at b607377, so the stamps of a
-rebuild match that run.
+`runs/full_run_7a3bd4b.rst`, `runs/signoff.csv` holds its sign-off figures, and
+`doc/implementation.rst` sets every target against them. Later commits add records and
+documents only; every file that the flow reads is as it was at 7a3bd4b, so the stamps of
+a rebuild match that run.
 
 | target | limit | result | status |
 | --- | --- | --- | --- |
-| core clock, setup in `func` at SS / TT / FF | 941.2 ps period | +20.2 / +295.5 / +353.7 ps | met |
-| hold in `func`, SS / TT / FF | 0 | +16.6 / +7.9 / +2.4 ps | met |
-| hold in `shift`, SS / TT / FF | 0 | +16.6 / +7.9 / +2.4 ps | met |
+| core clock, setup in `func` at SS / TT / FF | 941.2 ps period | +23.7 / +298.2 / +353.7 ps | met |
+| hold in `func`, SS / TT / FF | 0 | +17.1 / +8.7 / +5.5 ps | met |
+| hold in `shift`, SS / TT / FF | 0 | +17.1 / +8.7 / +5.5 ps | met |
 | throughput (bench `workload`) | 2.0 core cycles an output | 2.0 | met |
 | latency (bench `workload`) | 18 samples (16 budgeted) | 14 | met |
-| placed cells | about 48,000 | 48,176 at sign-off (47,914 at placement; 2,097 hold buffers before routing, 63 in the ECO) | met |
+| placed cells | about 48,000 | 48,368 at sign-off (47,914 at placement; 2,097 hold buffers before routing, 255 in the ECO) | met |
 | starting utilization, aspect | 53%, 1.4:1 | 52.5% at the frozen outline, 1.400 | met |
 | die | frozen, 29,400 to 29,414 um² | 202.068 x 145.530 um, 29,407 um² | met |
-| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 271.7 ps, 292.0 ps | met |
-| skew within a domain, SS / FF | 80 ps | `clk_s` 66.8 / 44.5, `clk_q` 50.9 / 30.7, `clk_core` 39.1 / 29.5, `ring_clk` 32.8 / 28.2 ps | met |
-| skew at crossings, SS / FF | 80 ps | 30.4 / 21.5 ps | met |
-| clock slew at register pins (sign-off `clocks`, TT) | 60 ps | 34.8 ps | met |
+| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 272.6 ps, 291.8 ps | met |
+| skew within a domain, SS / FF | 80 ps | `clk_s` 66.7 / 44.3, `clk_q` 51.0 / 31.4, `clk_core` 39.8 / 30.2, `ring_clk` 33.5 / 28.9 ps | met |
+| skew at crossings, SS / FF | 80 ps | 30.4 / 21.4 ps | met |
+| clock slew at register pins (sign-off `clocks`, TT) | 60 ps | 35.1 ps | met |
 | clock slew at every clock-tree pin, every corner and mode | 100 ps | 91.2 ps (SS) | met |
-| data slew (sign-off `electrical`) | 320 ps | 309.3 ps (FF) | met |
+| data slew (sign-off `electrical`) | 320 ps | 318.8 ps (FF) | met |
 | SLVT share | 32% of cells | 12.1% | met |
 | idle power against full load | 15% | 8.6% (standard cells, windowed) | met |
 | static IR drop | 2% | 0.40% VDD, 0.38% VSS | met |
@@ -76,7 +75,8 @@ Closed:
   twelve runs and an SRAM model that checks each history bank's enable schedule;
   constraints for `func` and `shift` with a clock-path slew limit; the flow from RTL to
   GDS with scan stitching, clock taps, SRAM clock branches, hold repair in both modes,
-  routing and a post-route ECO step; stage reruns by content; the floorplan check and the
+  routing and a post-route ECO step that routes only the changed nets; stage reruns by
+  content; the floorplan check and the
   model's check in CI.
 - Hand-off views (`make views`): GDS, routed netlist, LEF at the frozen die, Liberty in
   `func` at SS, TT and FF (late and early), SPEF for each corner and standalone SDCs, read
@@ -86,21 +86,20 @@ Closed:
   samples apart hold a pending coefficient read back for as long as they go on, which the
   `close_marks` test shows; the RTL is unchanged. The model's check now recomputes the
   outputs near frame marks too (B4).
+- The ECO step repairs hold at FF to 6 ps on the routed block and routes only the nets
+  that the repairs changed, keeping every other wire. In the release run it routed 503
+  nets and moved 17 kept wires, in 22 minutes on 8 threads. The previous step routed the
+  whole block again. Holding the kept wires as special wiring, as first tried, left 102
+  spacing violations at sign-off, and extraction in the repair session had damaged them
+  before that (`runs/trial_eco_changed_nets.rst`).
 
 Open: nothing stands in `signoff/pending`.
-- The ECO step routes the whole block again from its guides whenever a repair changes
-  something (29 minutes on 8 threads in the release run). Routing only the changed
-  nets, with every other wire held as special wiring, was run as a release candidate
-  (e71fd47) and failed sign-off's routing check with 20,189 violations. The repair passes
-  run OpenRCX in the session that writes the database, and `extract_parasitics` rewrites
-  every wire there and drops the router's patches, so the held wires were already
-  damaged (`runs/trial_eco_changed_nets.rst`). With extraction in a session of its own,
-  a trial kept the held wires intact and routed with 0 router violations, but the
-  router's DRC check found 103 more markers than on the released ECO output, unexamined,
-  and it did not reach sign-off. The flow keeps the full reroute.
+- The hold margin before routing stays 5 ps. Routing took the worst hold slack at FF from
+  that margin to −2.8 ps, and the ECO added 255 buffers. A lower margin, which would move
+  more of the 2,097 buffers placed before routing into the ECO, was not tried.
 
 Known weaknesses:
-- Internal hold at FF is +2.4 ps in the block alone. The ECO works to 3 ps. Timed flat at
+- Internal hold at FF is +5.5 ps in the block alone. The ECO works to 6 ps. Timed flat at
   the chip, where each copy's clock pins see the chip's tree rather than the block's
   assumed driver, internal hold may read a few ps worse; the chip's flat timing must
   cover it.
@@ -115,9 +114,12 @@ Known weaknesses:
 - Scan inputs take most of the hold buffers (scan hops with no logic between trees
   padded in 19.5 ps steps). Chains kept within one clock branch were not tried.
 - A flow step reruns when the content of what it reads changes, as its stamp in
-  `build/flow/stamps` records it. A change to `config.mk` reruns every step from
-  synthesis, and the platform's libraries and variables set in the environment are not
-  stamped.
+  `build/flow/stamps` records it. A change to `config.mk` or to any script in `flow/lib`
+  reruns every step from synthesis, even where only later steps read it, and the
+  platform's libraries and variables set in the environment are not stamped.
+- The worst data slew is 318.8 ps of 320 at FF, on a scan-enable net of 75 pins that
+  keeps the wire of the route step. The ECO repairs slew to the limit, not to the flow's
+  15% margin.
 - The kit has no antenna rules and its cells no antenna figures, so the LEF carries none.
   The Liberty models time the sample ports against `clk_core`, so the chip must state
   the two-cycle sampling as a multicycle.
