@@ -7,16 +7,18 @@ A fresh clone of commit 7a3bd4b with an empty build folder ran one command:
 
    make signoff SIGNOFF_CORES=8 FLOW_CPUS=0-7 FLOW_THREADS=8 SIGNOFF_FLAGS=--record
 
-It ended with exit status 0 after 2 hours 19 minutes. Synthesis took 3 minutes, floorplan to
-detailed routing 54, the ECO step 27, fill and GDS 4, and the sign-off 31; the own checks
-and the views took the rest. CI and an ECO trial shared the machine for the first hour.
+It ended with exit status 0 after 2 hours 19 minutes. Synthesis took 3 minutes,
+floorplan to detailed routing 54, the ECO step 27, fill and GDS 4, and the sign-off 31;
+the own checks and the views took the rest. CI and a timing check of an ECO trial shared
+the machine for the first half hour.
 
 The flow is that of the previous release (b607377) up to detailed routing, and the
-routed block came out the same. The ECO step is new. It repairs hold at FF to a 6 ps
-margin (3 ps before), extracting in a session that writes no database, and then routes
-only the nets that the repairs changed. Every other wire stays as the route step left
-it. The previous release dropped every signal wire and routed the whole block again.
-The trials behind this are in the record "ECO routing of the changed nets only".
+routed block came out byte for byte the same (``5_3_fillcell.odb`` has the same MD5
+sum). The ECO step is new. It repairs hold at FF to a 6 ps margin (3 ps before),
+extracting in a session that writes no database, and then routes only the nets that the
+repairs changed. Every other wire stays as the route step left it. The previous release
+dropped every signal wire and routed the whole block again. The trials behind this are
+in the record "ECO routing of the changed nets only".
 
 ECO
 ---
