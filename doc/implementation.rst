@@ -223,8 +223,10 @@ Not run, and estimates
 Open items
 ----------
 
-* The hold margin before routing stays 5 ps. A lower one, which would move more hold
-  buffers into the ECO now that it routes only the changed nets, was not tried.
+* The hold margin before routing stays 5 ps. With no margin, a trial needed 137 fewer
+  hold buffers in all, but the ECO's route of 1,625 nets stopped on a pin without an
+  access point (DRT-1231, run record "Hold margin before routing"), and the ECO step has
+  no recovery for that.
 * Internal hold at FF is +5.5 ps with the block alone. The chip's flat timing, with the
   chip's clock tree at the block's pins, must confirm it.
 * The ring-reset bound of the specification assumes a bounded slot wait, which close

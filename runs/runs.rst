@@ -191,6 +191,15 @@ the tool's own lines are in this folder.
      - 0
      - 48,368
      - SIGNOFF PASS; every own check and the views check passed; exit status 0
+   * - hold margin 0 ps before routing (``trial_hold_margin.rst``)
+     - 9355168, ``HOLD_SLACK_MARGIN=0``
+     - from the clock tree of 7a3bd4b through routing and the ECO step
+     - not read
+     - −9.0 (``func``) after routing; the ECO repaired to +6.0, estimated
+     - 0
+     - ECO route stopped (DRT-1231)
+     - not read
+     - 137 fewer hold buffers in all, 1,625 nets for the ECO; margin stays 5 ps
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its

@@ -95,8 +95,10 @@ Closed:
 
 Open: nothing stands in `signoff/pending`.
 - The hold margin before routing stays 5 ps. Routing took the worst hold slack at FF from
-  that margin to −2.8 ps, and the ECO added 255 buffers. A lower margin, which would move
-  more of the 2,097 buffers placed before routing into the ECO, was not tried.
+  that margin to −2.8 ps, and the ECO added 255 buffers. A trial with no margin needed 137
+  fewer hold buffers in all, but its ECO had 1,625 nets to route, and the router stopped
+  on a pin that had lost its access point (DRT-1231, `runs/trial_hold_margin.rst`). The
+  ECO step has no recovery for that, so the margin was not lowered.
 
 Known weaknesses:
 - Internal hold at FF is +5.5 ps in the block alone. The ECO works to 6 ps. Timed flat at
