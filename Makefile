@@ -28,6 +28,7 @@ coverage:
 
 include flow/flow.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 # constraints and taps on the placed database, every mode and corner
 early: $(PLACED_ODB)
@@ -37,6 +38,7 @@ early: $(PLACED_ODB)
 ci-function:
 	python3 model/check_model.py
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(SIGNOFF_CORES)
+	$(MAKE) eco-bench
 
 ci-flow:
 	$(MAKE) ci-place
@@ -46,16 +48,19 @@ ci-flow:
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-# every level from a clean checkout to GDS, then the sign-off, the project's own checks and
-# the hand-off views with their read-back check; SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv
-# Everything after the sign-off runs whatever the verdict, and the target fails if any failed.
+# Release 1.1 from a clean checkout to GDS, then its sign-off, the project's own checks and
+# its views with their read-back check; then the same for the ECO of release 1.2, whose
+# views are the hand-off. SIGNOFF_FLAGS=--record writes both runs' figures to
+# runs/signoff.csv. Everything after a sign-off runs whatever the verdict, and the target
+# fails if any part failed.
 SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) -j4 views-check || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -j4 views-check $(ECO_VIEWS) || status=1; \
 	exit $$status
 
 clean:
@@ -65,6 +70,7 @@ clean:
 # parasitics. They depend on those files alone, so no flow stage runs for them.
 VIEWS := $(BUILD)/views
 VIEWS_RUN := $(SIGNOFF_OUT)/full
+VIEWS_RESULTS := $(FLOW_RESULTS)
 VIEWS_NETLIST := $(VIEWS_RUN)/layout/final.v
 VIEWS_CORNERS := SS TT FF
 VIEWS_THREADS ?= 2
@@ -86,7 +92,7 @@ VIEWS_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).le
 
 views: $(VIEWS_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -98,7 +104,7 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_RUN)/parasitics/%.spef
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(FINAL_ODB) scripts/views_lef.tcl
+$(VIEWS)/$(DESIGN).lef: $(VIEWS_RESULTS)/6_final.odb scripts/views_lef.tcl
 	@mkdir -p $(VIEWS_LOG)
 	ODB=$< OUTPUT=$@ openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_lef.tcl \
 	  > $(VIEWS_LOG)/lef.log 2>&1 || { tail -20 $(VIEWS_LOG)/lef.log; rm -f $@; exit 1; }

@@ -282,7 +282,8 @@ unchanged.
      - this frame was not taken (busy, core in reset, bad op or length)
    * - 2
      - busy
-     - a transfer was in flight when the frame's header arrived
+     - a transfer was in flight when the frame's header arrived, or the core side still
+       held one from before a ring reset
    * - 3
      - done
      - the last accepted transfer has completed
@@ -315,8 +316,13 @@ During ``ring_rst_n`` the node drops every frame (``ring_out_valid`` low from at
 four ``ring_clk`` cycles after the pin falls, through the synchronizer, until the fourth
 cycle after it rises). During
 ``rst_n`` alone the node passes frames and refuses transfers, and a transfer in flight is
-reported as aborted. After a ring reset the status register is zero. A transfer whose
-request had already reached the core side is then completed in full or not at all.
+reported as aborted. After a ring reset, done, aborted and read valid are zero. A
+transfer whose request had already reached the core side is completed in full or not at
+all, and until the core side has finished it the node reports busy and refuses write and
+read frames. Most transfers finish inside the reset. A coefficient read that close frame
+marks hold back keeps the node busy for as long as they go on, and the 16 periods then
+count from the last mark. Release 1.1 freed the node at the end of the reset, so that a
+frame accepted then could be reported done without being performed.
 
 Order of requests
 -----------------

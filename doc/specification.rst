@@ -508,9 +508,9 @@ have no reset pins. Pipeline data registers that flush within 16 S edges have no
        view of the core reset (3 ``ring_clk`` periods) so that it aborts a transfer
    * - ``ring_rst_n``
      - 200 ns
-     - synchronizer and tree, and a core-side transfer already started (at most 4
-       ``ring_clk`` periods including the slot wait), which then finishes before the
-       node leaves reset
+     - synchronizer and tree (4 ``ring_clk`` periods), and the core side's busy level
+       through its synchronizer (2 ``ring_clk`` periods after the core side takes a
+       request), so that the node leaves reset busy while a transfer is still held
 
 Both clocks must run during either reset.
 
@@ -529,8 +529,24 @@ reset. A transfer in flight is aborted and reported as such.
 **Ring reset alone.** ``ring_out_valid`` is low and frames are dropped. The sample stream
 and the configuration are untouched. A transfer whose request already reached the core
 side is completed in full, because the transfer register is left out of the ring reset
-and the node takes no new transfer until the core side has finished. The status of that
-transfer is lost: the status register reads zero after a ring reset.
+and the node takes no new transfer until the core side has finished. The node learns this
+from the core side's busy level (Register ring), not from a bound on the reset: a
+coefficient read that close frame marks hold back can outlast any reset. During and after
+the reset the node keeps draining while the busy level or the acknowledge is high, so a
+write or read frame that arrives meanwhile is refused as busy. The status of that transfer
+is lost: done, aborted and read valid read zero after a ring reset.
+
+For example, take a coefficient read held in slot wait by marks one sample apart. A ring
+reset of 200 ns drops the request, but the core side stays in its slot wait and keeps the
+busy level high. Frames to the node after the reset are refused as busy. When the marks
+stop, the read completes on the unchanged transfer register within the bounds of the
+Register ring section, counted from the last close mark, the core side drops the
+acknowledge and the busy level, and the next frame is accepted.
+
+Release 1.1 of the block drained only while the acknowledge was high. A read held in its
+slot wait had no acknowledge yet, so the node left the reset free, accepted the next
+frame, and took the held read's acknowledge as that frame's completion: a register write
+was reported done and never performed.
 
 Register ring
 -------------
@@ -544,11 +560,14 @@ A write or read is posted. When its frame is accepted the address and data are l
 the transfer register and a request goes to the core side through a two-flop synchronizer.
 The core side performs the access (a register at once, a coefficient access in its ring
 slot of the gain round), sets an acknowledge with the read data held, and waits for the
-request to fall before it drops the acknowledge. The node records completion when it sees
-the acknowledge, drops the request and frees the transfer register when the acknowledge
-falls. A core reset aborts the handshake on both sides: the node drops the request when
-it sees the core in reset, and the core side, after its reset, waits for the request to be
-low before it takes a new one.
+request to fall before it drops the acknowledge. The core side also holds a busy level
+from the cycle in which it takes the request until it drops the acknowledge. The node
+records completion when it sees the acknowledge, drops the request, and frees the
+transfer register when both the acknowledge and the busy level are low, each seen
+through its own two-flop synchronizer. A core reset aborts the handshake on both sides:
+the node drops the request when it sees the core in reset, and the core side, after its
+reset, waits for the request to be low before it takes a new one. The core reset clears
+the busy level.
 
 A transfer takes at most 11 ``ring_clk`` periods from its status word to the free transfer
 register. A write or read frame is accepted when its header arrives at least 16
@@ -668,7 +687,7 @@ The signals between them:
      - accumulator of each MAC, I in the low 28 bits
    * - ``xfer_*``
      - ring node, config
-     - request, write flag, address, data (held), acknowledge, read data, core ready
+     - request, write flag, address, data (held), acknowledge, busy, read data, core ready
    * - ``coef_*``
      - config, gain engine
      - pending coefficient access and its completion

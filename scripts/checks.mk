@@ -2,6 +2,8 @@
 
 CHECKS_RUN := build/signoff/full
 CHECKS_BUILD := build/checks
+CHECKS_CONFIG := signoff/kamet_ddc.toml
+CHECKS_IDLE := build/signoff/idle
 CHECKS_THREADS ?= 4
 CHECKS := clock-tree idle-power vt-share scan-shift reset-x
 CLOCK_TREE_RUNS := $(foreach corner,SS TT FF,$(foreach mode,func shift,clock-tree-$(corner)-$(mode)))
@@ -28,10 +30,10 @@ $(CLOCK_TREE_RUNS): clock-tree-%:
 # Idle power from sign-off's own power check on the bench's idle run, in the window that
 # the run prints. The configuration's [vars] name the run and its window figures.
 idle-signoff:
-	signoff run signoff/kamet_ddc.toml --only power -D power_run=idle -D power_from=idle_from_ns -D power_to=idle_to_ns --out build/signoff/idle -j $(CHECKS_THREADS)
+	signoff run $(CHECKS_CONFIG) --only power -D power_run=idle -D power_from=idle_from_ns -D power_to=idle_to_ns --out $(CHECKS_IDLE) -j $(CHECKS_THREADS)
 
 idle-power: idle-signoff
-	python3 scripts/idle_power.py $(CHECKS_RUN)/report.json build/signoff/idle/report.json
+	python3 scripts/idle_power.py $(CHECKS_RUN)/report.json $(CHECKS_IDLE)/report.json
 
 vt-share:
 	python3 scripts/vt_share.py $(CHECKS_RUN)/layout/final.def
