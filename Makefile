@@ -34,11 +34,11 @@ include eco/eco.mk
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
-# what CI runs on every landing: the RTL checks beside the flow through placement
+# what CI runs on every landing: the RTL checks beside the flow through placement, and the
+# ECO's patched sources through the bench
 ci-function:
 	python3 model/check_model.py
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(SIGNOFF_CORES)
-	$(MAKE) eco-bench
 
 ci-flow:
 	$(MAKE) ci-place
@@ -46,7 +46,7 @@ ci-flow:
 	$(MAKE) floorplan-check
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow eco-bench
 
 # Release 1.1 from a clean checkout to GDS, then its sign-off, the project's own checks and
 # its views with their read-back check; then the same for the ECO of release 1.2, whose

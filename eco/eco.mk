@@ -11,7 +11,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_BLOCK)/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-.PHONY: eco-sources eco-synth eco-patch eco-route eco-repair eco-final eco-signoff eco-bench eco-status
+.PHONY: eco-sources eco-synth eco-patch eco-route eco-repair eco-final eco-signoff eco-bench eco-status eco-adopt eco-slew
 
 # Patched copy of the sources. Its design description names the copy's files.
 eco-sources:
@@ -34,6 +34,11 @@ eco_run_step = $(call eco_stamp,check,$(1)); status=$$?; \
 eco-status:
 	@after=""; $(foreach step,$(ECO_STEPS),$(call eco_stamp,check,$(step)) $$after; status=$$?; \
 	  if [ $$status -eq 1 ]; then after="--after $(step)"; elif [ $$status -ne 0 ]; then exit $$status; fi;) true
+
+# As flow-adopt, for results known to match the checkout
+eco-adopt:
+	@$(foreach step,$(ECO_STEPS),$(call eco_stamp,adopt,$(step)); status=$$?; \
+	  if [ $$status -eq 1 ]; then exit 0; elif [ $$status -ne 0 ]; then exit $$status; fi;) true
 
 # Synthesis of the patched RTL with the released script
 eco_synth_inputs = $(ECO_SOURCES)/rtl/*.sv constraints/$(FLOW_BLOCK)_func.sdc $(SDC_HELPERS) \
@@ -107,7 +112,22 @@ eco-signoff: eco-final
 	status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks $(ECO_CHECKS) || status=1; \
+	$(MAKE) eco-slew || status=1; \
 	exit $$status
+
+# Slew on every net that the ECO changed, held to the Liberty limit of 320 ps less the
+# flow's SLEW_MARGIN of 15%, at each corner. It compares the two sign-off runs' netlists.
+ECO_SLEW_LIMIT_PS := 272
+ECO_CHANGED_NETS = $(BUILD)/checks_eco/changed_nets.txt
+eco-slew:
+	@mkdir -p $(BUILD)/checks_eco
+	python3 eco/changed_nets.py $(SIGNOFF_OUT)/full/layout/final.v $(SIGNOFF_OUT)/eco/layout/final.v > $(ECO_CHANGED_NETS)
+	@set -o pipefail; status=0; for corner in SS TT FF; do \
+	  CORNER=$$corner LIMIT_PS=$(ECO_SLEW_LIMIT_PS) NETLIST=$(SIGNOFF_OUT)/eco/layout/final.v \
+	    SPEF=$(SIGNOFF_OUT)/eco/parasitics/$$corner.spef NETS=$(ECO_CHANGED_NETS) \
+	    sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit eco/slew.tcl 2>&1 | grep -v '^Warning' \
+	    | tee $(BUILD)/checks_eco/slew_$$corner.log || status=1; \
+	done; exit $$status
 
 # Views of release 1.2, the hand-off
 ECO_VIEWS = VIEWS=$(BUILD)/views_eco VIEWS_RUN=$(SIGNOFF_OUT)/eco VIEWS_RESULTS=$(ECO_RESULTS)

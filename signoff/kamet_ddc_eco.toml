@@ -120,3 +120,26 @@ start = "build/flow/results/asap7/kamet_ddc/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = ["_81671_", "_81672_", "_81675_", "_81676_"]
 reason = "the four cells of the draining register's old next-state logic, which the patch replaces"
+
+# Size of the ECO. The patch adds 26 cells (3 registers, 23 of logic) and removes 4; up
+# to 6 hold buffers may follow. It changes 44 nets, and the router may move up to as many
+# kept wires again to clear them. Nothing released is resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 32
+
+[[goal]]
+figure = "cells_removed"
+max = 4
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 90
