@@ -240,3 +240,86 @@ The budgets below were recomputed at eight bins and hold:
 - 118 signal pins (26 west, 34 east and 58 south in the full run of 9d5965d)
 - each history bank feeding the MAC of its own lane, and each channel facing the two
   banks whose bin readers sit at its mouth
+
+Ring reset with a held transfer (release 1.2)
+---------------------------------------------
+
+Reading the ring node and the core side of the handshake against the specification
+(Resets, Register ring) gave case C1 after release 1.1 was signed off. The fix adds a
+busy level from the core side and is made as an ECO on the released layout. The fix, the
+specification as changed and the requirements were then reviewed by a reviewer who had
+no part in it, with a simulation harness of its own (randomized clock phases and
+synchronizer resolution, 831 ring resets and 313 core resets over 2,334 transfers, and
+directed sweeps of 1,104 resets). That review found no fault in the RTL and gave cases
+C2 to C6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A coefficient read is accepted and held in its slot wait by close frame marks.
+       ``ring_rst_n`` of 200 ns drops the request, and since no acknowledge has come,
+       the node leaves the reset free. The next write frame is accepted while the core
+       side still holds the read, and when the marks stop the read's acknowledge
+       completes the write: it is reported done and never performed.
+     - serious
+     - The core side holds a busy level from taking a request until it drops the
+       acknowledge. The node synchronizes it on ``ring_clk`` and drains, in and after a
+       ring reset, until both the busy level and the acknowledge are low. Release 1.2,
+       as an ECO (``eco/``).
+     - ``reset_ring_held``: fails on release 1.1 (``make eco-bench-released``) and
+       passes on 1.2
+   * - C2
+     - A held-read test that lets the marks stop before the reset ends passes even with
+       the busy level left out of the drain, because the read then completes before the
+       next frame's status word. The sweep of ring resets over register transfers kills
+       no mutant of the new logic either, since every transfer without close marks ends
+       inside the reset.
+     - moderate
+     - The test keeps close marks running across the release, expects busy refusals of a
+       write and a read sent 16 periods apart, then stops the marks and expects the
+       write done and read back. The reviewer's further sweep (a reset in each cycle of a
+       held read, marks stopping in each cycle after it) was not added.
+     - ``reset_ring_held``, ``reset_both_held``
+   * - C3
+     - Four single changes to the new logic make no difference at the ports: busy set in
+       ACCESS rather than on leaving IDLE, busy set for coefficient accesses only, busy
+       cleared on entering ACK, and the acknowledge dropped from the drain condition
+       (busy covers it).
+     - minor
+     - None. They are equivalent at the ports, so a mutant of this kind that survives is
+       listed rather than tested.
+     - none possible
+   * - C4
+     - After a ring reset the held access reaches ACK with its request already low, so the
+       acknowledge lasts one core cycle. The crossing's written reason called it a level
+       held until the request falls.
+     - minor
+     - The reason in the ECO's sign-off configuration now says so. The node ignores the
+       pulse, because it drains on the busy level and takes read data only while its
+       request is high.
+     - ``reset_ring_held``: the fetch after the drain shows done, aborted and read valid
+       low
+   * - C5
+     - The changed specification said that frames arriving during a ring reset are
+       refused as busy (they are dropped), and did not state when a node leaves a reset
+       free.
+     - minor
+     - Specification (Resets) and interface (Register ring) reworded: a transfer that
+       close marks do not hold finishes inside a 200 ns reset, and a held read leaves the
+       node busy.
+     - ``reset_ring_register`` (a reset in each cycle of register writes and reads),
+       ``reset_ring_held``
+   * - C6
+     - The integration notes did not say that a ring reset no longer frees a node that
+       close marks keep busy, and the implementation report still listed the case as not
+       simulated.
+     - minor
+     - Integration notes (Resets, Register ring) and the implementation report updated.
+     - documents

@@ -142,7 +142,9 @@ covers the other side's view of the handshake between them. Both pins are asynch
 and pass a two-flop synchronizer on their own clock, so the chip need not time them, but
 they must be free of glitches. Inside the block the path from each pin to its
 synchronizer is bounded to one core period. Each reset alone leaves the other domain
-working, and the specification (Resets) says what each one clears.
+working, and the specification (Resets) says what each one clears. A ring reset does
+not free a node that close frame marks keep busy with a held coefficient read; the node
+frees itself when the marks stop, and ``rst_n`` aborts the read.
 
 After ``rst_n`` is released, ``m_axis_tvalid`` rises about 20 sample periods later, and
 the ring node accepts write and read frames once the core side has been out of reset for
@@ -374,6 +376,15 @@ in the interface document (Register ring).
 Between two copies the ring is a register-to-register path on ``ring_clk``, which the
 chip times with the views, hold included. The ``ring_clk`` skew between neighbouring
 copies must stay below the clock-to-output delay of ``ring_out`` plus the wire.
+
+Host software must treat a frame refused as busy after a ring reset like any other busy
+refusal and send it again. In release 1.2 a node leaves a ring reset busy while its core
+side still holds a transfer, which for a coefficient read held back by close frame marks
+lasts as long as the marks go on. The status of that transfer is lost, so a host that
+reset the ring during a read must read again. Release 1.1 freed the node at the end of
+the reset: a write accepted then, while an old coefficient read was still held, was
+reported done without being performed. A chip that keeps release 1.1 must not reset the
+ring while a coefficient read can be held back by close frame marks.
 
 Views
 -----

@@ -530,11 +530,13 @@ reset. A transfer in flight is aborted and reported as such.
 and the configuration are untouched. A transfer whose request already reached the core
 side is completed in full, because the transfer register is left out of the ring reset
 and the node takes no new transfer until the core side has finished. The node learns this
-from the core side's busy level (Register ring), not from a bound on the reset: a
-coefficient read that close frame marks hold back can outlast any reset. During and after
-the reset the node keeps draining while the busy level or the acknowledge is high, so a
-write or read frame that arrives meanwhile is refused as busy. The status of that transfer
-is lost: done, aborted and read valid read zero after a ring reset.
+from the core side's busy level (Register ring), not from a bound on the reset. A
+transfer that close frame marks do not hold finishes inside a reset of 200 ns, so the
+node leaves such a reset free. A coefficient read that close marks hold back can outlast
+any reset. Frames are dropped during the reset, and after it the node keeps draining
+while the busy level or the acknowledge is high, so a write or read frame that arrives
+meanwhile is refused as busy. The status of that transfer is lost: done, aborted and read
+valid read zero after a ring reset, and so does the read-data register.
 
 For example, take a coefficient read held in slot wait by marks one sample apart. A ring
 reset of 200 ns drops the request, but the core side stays in its slot wait and keeps the

@@ -3,7 +3,7 @@
 # release 1.1. The patch is applied to a copy of the sources, synthesized, and its changed
 # registers' cones are copied into 1.1's routed database.
 
-ECO_PATCH := eco/ring_reset.patch
+ECO_PATCHES := eco/ring_reset_rtl.patch eco/ring_reset_tests.patch
 ECO_SOURCES := $(BUILD)/eco/src
 ECO_DESIGN := $(BUILD)/eco/design.json
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
@@ -11,15 +11,20 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_BLOCK)/eco
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
-.PHONY: eco-sources eco-synth eco-patch eco-route eco-repair eco-final eco-signoff eco-bench eco-status eco-adopt eco-slew
+.PHONY: eco-sources eco-synth eco-patch eco-route eco-repair eco-final eco-signoff eco-bench eco-status eco-adopt eco-slew eco-bench-released
 
 # Patched copy of the sources. Its design description names the copy's files.
+# copy_sources: folder, design description, patches
+define copy_sources
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl tb design.json $(1)/
+for patch in $(3); do patch -d $(1) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+python3 eco/design_copy.py $(1)/design.json $(1) $(2)
+endef
+
 eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
-	patch -d $(ECO_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
-	python3 eco/design_copy.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(ECO_DESIGN)
+	$(call copy_sources,$(ECO_SOURCES),$(ECO_DESIGN),$(ECO_PATCHES))
 
 # Stamps of the ECO's steps, as for the flow's (flow/flow.mk). The released database and
 # netlist are inputs by content.
@@ -104,6 +109,13 @@ eco-final: eco-repair
 # Function checks of the patched sources, for CI
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench -j $(SIGNOFF_CORES)
+
+# The ECO's tests on the released RTL, which they must fail (run records)
+ECO_RELEASED_SOURCES := $(BUILD)/eco/released_src
+eco-bench-released:
+	$(call copy_sources,$(ECO_RELEASED_SOURCES),$(BUILD)/eco/released_design.json,eco/ring_reset_tests.patch)
+	signoff run $(ECO_CONFIG) --only design,bench -D eco_design=$(BUILD)/eco/released_design.json \
+	  --out $(SIGNOFF_OUT)/eco_bench_released -j $(SIGNOFF_CORES)
 
 # Sign-off of release 1.2, then the project's own checks on its layout
 ECO_CHECKS = CHECKS_RUN=$(SIGNOFF_OUT)/eco CHECKS_BUILD=$(BUILD)/checks_eco CHECKS_CONFIG=$(ECO_CONFIG) \

@@ -1,10 +1,12 @@
 # Release 1.2: the ring reset ECO on release 1.1's routed database (eco/eco.mk)
 include = "signoff/kamet_ddc.limits.toml"
-design = "build/eco/design.json"
+design = "$eco_design"
 
 # The bench run whose activity gives power, and the figures that it prints around its
 # window: workload at full load for sign-off, idle for the idle check.
 [vars]
+# the patched sources' design description (eco/eco.mk)
+eco_design = "build/eco/design.json"
 power_run = "workload"
 power_from = "load_from_ns"
 power_to = "load_to_ns"
@@ -78,7 +80,7 @@ reason = "transfer request, a level held until the core acknowledges it, into a 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.xfer_ack"]
-reason = "transfer acknowledge, a level held until the request falls, into a two-flop synchronizer on ring_clk"
+reason = "transfer acknowledge, a level held until the request falls, into a two-flop synchronizer on ring_clk; after a ring reset it can last one core cycle, which the node ignores, since it drains on the busy level and takes read data only while its request is high"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,7 +95,7 @@ reason = "core ready, a level that rises once the core reset has ended, into a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.xfer_write", "u_ring_node.xfer_address", "u_ring_node.xfer_data"]
-reason = "transfer register, loaded before the request rises and held until the acknowledge returns; the core takes it only after the synchronized request"
+reason = "transfer register, loaded before the request rises and held until the acknowledge returns, or after a ring reset until the core side's busy level falls; the core takes it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
