@@ -7,7 +7,7 @@ BUILD := build
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES ?= 6
 
-.PHONY: all ci ci-function ci-flow bench mutants coverage early signoff cases views views-check clean
+.PHONY: all ci ci-function ci-flow bench mutants coverage early signoff signoff-base cases views views-check clean
 
 all: ci
 
@@ -49,18 +49,23 @@ ci:
 	$(MAKE) -j3 ci-function ci-flow eco-bench
 
 # Release 1.1 from a clean checkout to GDS, then its sign-off, the project's own checks and
-# its views with their read-back check; then the same for the ECO of release 1.2, whose
-# views are the hand-off. SIGNOFF_FLAGS=--record writes both runs' figures to
-# runs/signoff.csv. Everything after a sign-off runs whatever the verdict, and the target
-# fails if any part failed.
+# its views with their read-back check; beside them the ECO of release 1.2 to GDS, and then
+# its sign-off, checks and views, which are the hand-off. SIGNOFF_FLAGS=--record writes
+# both runs' figures to runs/signoff.csv. Everything after a sign-off runs whatever the
+# verdict, and the target fails if any part failed.
 SIGNOFF_FLAGS ?=
 signoff: final
+	status=0; \
+	$(MAKE) -k -j2 signoff-base eco-final || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -j4 views-check $(ECO_VIEWS) || status=1; \
+	exit $$status
+
+signoff-base: final
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) -j4 views-check || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -j4 views-check $(ECO_VIEWS) || status=1; \
 	exit $$status
 
 clean:
