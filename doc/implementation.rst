@@ -10,37 +10,43 @@ history of earlier runs.
 What was run
 ------------
 
-The figures are those of the release run of commit 7a3bd4b. A fresh clone with an empty
-build folder ran one command, once, from start to end:
+The figures are those of the release run of commit RUN_COMMIT, which built and signed off
+release 1.1 and its ECO, release 1.2. A fresh clone ran one command, once, from start to
+end:
 
 .. code-block:: text
 
    make signoff SIGNOFF_FLAGS=--record
 
-with ``SIGNOFF_CORES=8 FLOW_CPUS=0-7 FLOW_THREADS=8`` for the machine. It builds the flow
-from synthesis to GDS (synthesis, floorplan in the frozen die, placement with scan
-stitching, clock tree with clock taps and SRAM branches, hold repair at FF in ``func``
-and then in ``shift``, global and detailed routing, the ECO step, fill and GDS), then
-runs ``signoff run signoff/kamet_ddc.toml --record`` on the result, the project's own
-checks (``make checks``), and builds and reads back the hand-off views
-(``make views-check``). It ended with exit status 0 after 2 hours 19 minutes: SIGNOFF
-PASS, with 28 checks passed and six that had nothing to judge, every own check passed,
-and the views check passed. The run record "Release run of 7a3bd4b" has the tool's
-lines, and the run table ("Runs") places it among the earlier runs. Later commits leave
-every file that the flow reads as it was and add records and documents only.
+with ``SIGNOFF_CORES=7 FLOW_CPUS=0-7 FLOW_THREADS=8`` for the machine. RUN_HOW_RST
 
-The ECO step works on the routed block. It repairs hold at FF in both modes to a 6 ps
-margin, and setup, slew and capacitance at SS, timing each with parasitics that a
-session of its own extracted, since OpenRCX rewrites the wires of the database it
-extracts. The nets whose pins changed then get new guides and are routed, and every
-other wire stays as the route step made it. In this run it added 255 hold buffers,
-routed 503 nets and moved 17 kept wires, with 0 router violations.
+For release 1.1 it builds the flow from synthesis to GDS (synthesis, floorplan in the
+frozen die, placement with scan stitching, clock tree with clock taps and SRAM branches,
+hold repair at FF in ``func`` and then in ``shift``, global and detailed routing, the ECO
+step, fill and GDS), runs ``signoff run signoff/kamet_ddc.toml --record``, the project's
+own checks (``make checks``) and builds and reads back its views (``make views-check``).
+Beside that it builds release 1.2 (``eco/eco.mk``): the patched copy of the sources is
+synthesized with the released script, the cones of the changed registers are copied into
+release 1.1's routed database, the changed nets are routed, hold, setup and slew are
+repaired, and the flow's finish writes the GDS. Then it runs ``signoff run
+signoff/kamet_ddc_eco.toml --record``, the same own checks on the ECO's layout, a slew
+check of the nets that the ECO changed, and the ECO's views with their check.
+RUN_RESULT_RST
+
+The ECO step of the flow works on the routed block. It repairs hold at FF in both modes
+to a 6 ps margin, and setup, slew and capacitance at SS, timing each with parasitics that
+a session of its own extracted, since OpenRCX rewrites the wires of the database it
+extracts. The nets whose pins changed then get new guides and are routed, and every other
+wire stays as the route step made it. For release 1.1 it added 255 hold buffers, routed
+503 nets and moved 17 kept wires, with 0 router violations. Release 1.2 reuses its route
+pass for the patch, and its repair passes at a hold margin of 5 ps
+(run record "ECO of release 1.2").
 
 CI runs ``.ci/run`` on every landing. It checks that the tools are installed and runs
 ``make ci``: the model's check of the bench cases, then lock, design, bench, coverage
 and mutants on the RTL, beside the flow through placement, ``signoff run --early`` on the
-placed database in both modes and the floorplan check. It passed with an empty ``HOME``
-on the landing commit of this release.
+placed database in both modes, the floorplan check, and lock, design and bench on the
+ECO's patched sources. CI_RESULT_RST
 
 .. list-table:: Tools
    :header-rows: 1
