@@ -10,7 +10,7 @@ history of earlier runs.
 What was run
 ------------
 
-The figures are those of the release run of commit RUN_COMMIT, which built and signed off
+The figures are those of the release run of commit b721525, which built and signed off
 release 1.1 and its ECO, release 1.2. A fresh clone ran one command, once, from start to
 end:
 
@@ -18,7 +18,11 @@ end:
 
    make signoff SIGNOFF_FLAGS=--record
 
-with ``SIGNOFF_CORES=7 FLOW_CPUS=0-7 FLOW_THREADS=8`` for the machine. RUN_HOW_RST
+with ``SIGNOFF_CORES=7 FLOW_CPUS=0-7 FLOW_THREADS=8`` for the machine. Release 1.1's
+flow steps in its build folder had been built from empty in the same clone by ``make
+eco-final`` at commit 2d60001, stopped once 1.1's GDS was written. No file that those
+steps read changed after, so ``make signoff`` found them current by their stamps and ran
+everything else.
 
 For release 1.1 it builds the flow from synthesis to GDS (synthesis, floorplan in the
 frozen die, placement with scan stitching, clock tree with clock taps and SRAM branches,
@@ -31,7 +35,11 @@ release 1.1's routed database, the changed nets are routed, hold, setup and slew
 repaired, and the flow's finish writes the GDS. Then it runs ``signoff run
 signoff/kamet_ddc_eco.toml --record``, the same own checks on the ECO's layout, a slew
 check of the nets that the ECO changed, and the ECO's views with their check.
-RUN_RESULT_RST
+It ended with exit status 0, 2 hours 16 minutes after it started: SIGNOFF PASS for
+release 1.1 (28 checks passed, six with nothing to judge) and for release 1.2 (29 passed,
+five with nothing to judge), every own check passed on both layouts, the slew check of
+the ECO's nets passed, and both views checks passed. The run record "Release run of
+b721525" has the steps and their times, and "ECO of release 1.2" the ECO's changes.
 
 The ECO step of the flow works on the routed block. It repairs hold at FF in both modes
 to a 6 ps margin, and setup, slew and capacitance at SS, timing each with parasitics that
@@ -46,7 +54,8 @@ CI runs ``.ci/run`` on every landing. It checks that the tools are installed and
 ``make ci``: the model's check of the bench cases, then lock, design, bench, coverage
 and mutants on the RTL, beside the flow through placement, ``signoff run --early`` on the
 placed database in both modes, the floorplan check, and lock, design and bench on the
-ECO's patched sources. CI_RESULT_RST
+ECO's patched sources. It passed with an empty ``HOME`` on commit b721525 in 27 minutes, beside the release run,
+and on the landing commit of this release.
 
 .. list-table:: Tools
    :header-rows: 1
@@ -76,7 +85,10 @@ OpenROAD, Yosys and signoff versions. The flow scripts carry no version of their
 Targets
 -------
 
-.. list-table:: Targets against the release run of commit 7a3bd4b
+The table gives release 1.2, the hand-off. Where release 1.1 differs in the same run, its
+figure follows in parentheses.
+
+.. list-table:: Targets of release 1.2 in the release run of commit b721525
    :header-rows: 1
    :widths: 30 22 34 14
 
@@ -86,11 +98,11 @@ Targets
      - status
    * - setup in ``func``, SS / TT / FF
      - 0 at 941.2 ps, 3% uncertainty
-     - +23.7 / +298.2 / +353.7 ps
+     - +23.6 / +201.6 / +222.3 ps (1.1: +23.7 / +201.4 / +222.2)
      - met
    * - hold in ``func``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +17.1 / +8.7 / +5.5 ps
+     - +17.0 / +8.6 / +6.0 ps (1.1: +17.1 / +8.7 / +5.5)
      - met
    * - setup in ``shift``, SS / TT / FF
      - 0 at 10 ns
@@ -98,16 +110,16 @@ Targets
      - met
    * - hold in ``shift``, SS / TT / FF
      - 0, 8 ps uncertainty
-     - +17.1 / +8.7 / +5.5 ps
+     - +17.0 / +8.6 / +6.0 ps (1.1: +17.1 / +8.7 / +5.5)
      - met
    * - port budgets
      - 850, 750, 470 ps, ring 9 ns
-     - applied at every corner, and port registers at most 27.1 ps from the mean arrival
-       (``clk_core``, SS)
+     - applied at every corner, and port registers at most 28.2 ps from the mean arrival
+       (``clk_core``, SS; 1.1: 27.1)
      - met
    * - clock slew at register pins, TT
      - 60 ps
-     - 35.1 ps
+     - 35.2 ps (1.1: 35.1)
      - met
    * - clock slew at every pin of the clock trees, SS, TT and FF (own check)
      - 100 ps, set in both SDCs
@@ -115,20 +127,24 @@ Targets
      - met
    * - data slew, capacitance
      - 320 ps, Liberty capacitance
-     - 318.8 ps, worst pin 20.93 of 23.04 fF
+     - 318.8 ps on a released scan-enable net, worst pin 20.93 of 23.04 fF
+     - met
+   * - data slew on the nets that the ECO changed, SS, TT and FF (own check)
+     - 272 ps, the flow's margin of 15% below 320
+     - 202.8 ps at SS over 46 nets
      - met
    * - insertion delay at SS (own check)
      - 350 ps ``clk_core``, 420 ps divided
-     - 272.6 ps (``root``), 291.8 ps (``sample_datapath``)
+     - 273.6 ps (``root``; 1.1: 272.6), 291.8 ps (``sample_datapath``)
      - met
    * - skew within a domain, SS / FF (own check)
      - 80 ps
-     - ``clk_s`` 66.7 / 44.3, ``clk_core`` 39.8 / 30.2, ``clk_q`` 51.0 / 31.4,
-       ``ring_clk`` 33.5 / 28.9 ps
+     - ``clk_s`` 66.7 / 44.3, ``clk_core`` 39.8 / 30.7, ``clk_q`` 51.0 / 31.4,
+       ``ring_clk`` 34.4 / 29.3 ps (1.1: ``clk_core`` FF 30.2, ``ring_clk`` 33.5 / 28.9)
      - met
    * - skew at crossings, SS / FF (own check)
      - 80 ps
-     - 30.4 / 21.4 ps
+     - 31.4 / 21.9 ps (1.1: 30.4 / 21.4)
      - met
    * - throughput (bench ``workload``)
      - 2 core cycles an output
@@ -156,7 +172,7 @@ Targets
      - met
    * - scan shift through every chain (own check)
      - no wrong bit
-     - 2,915 bits through 8 chains, 0 wrong
+     - 2,920 bits through 8 chains, 0 wrong (1.1: 2,915)
      - met
    * - four-state reset simulation (own check)
      - no unknown control output
@@ -164,8 +180,17 @@ Targets
      - met
    * - cells
      - about 48,000 placed, ceiling 96,000
-     - 48,368 placed at sign-off (47,914 at placement, 2,097 hold buffers before
-       routing and 255 in the ECO), 42,547 logic cells after synthesis
+     - 48,391 placed at sign-off (1.1: 48,368, of which 47,914 at placement, 2,097 hold
+       buffers before routing and 255 in its ECO step), 42,704 logic cells in the patched
+       RTL's synthesis (1.1: 42,547)
+     - met
+   * - ECO size (sign-off ``frozen`` and goals)
+     - at most 32 cells added, 4 removed, 0 resized, 0 moved, 90 nets rerouted
+     - 27 added, 4 removed, 0 resized, 0 moved, 59 nets rerouted
+     - met
+   * - released database kept (sign-off ``frozen``)
+     - pins, pin order, outline, placement of every released cell
+     - unchanged, apart from the four removed cells listed with their reason
      - met
    * - starting utilization, aspect
      - 53%, 1.4:1
@@ -185,15 +210,17 @@ Targets
      - met
    * - routing, DRC, LVS
      - clean
-     - 0 overflow, 0 router violations, 0 DRC violations, LVS clean
+     - 0 router violations, 0 DRC violations (25,907 stock markers; 1.1: 25,898), LVS
+       clean
      - met
    * - equivalence, final netlist to synthesis and RTL
      - proved
-     - every output and register proved equal to both
+     - every output and register proved equal to both (the patched RTL and its
+       synthesized netlist)
      - met
    * - clock-domain crossings
      - every crossing listed, with its scheme
-     - 1,139 crossings under 7 listed entries
+     - 1,140 crossings under 8 listed entries (1.1: 1,139 under 7)
      - met
    * - pin edges, macro orientation, keep-outs, chains, layers
      - the floorplan and scan targets
@@ -211,7 +238,8 @@ Not run, and estimates
   the SRAM part of the power and the IR drop, which assumes 2.0 mW per SRAM. The power
   check gives 20.07 mW for the six SRAMs at full load, about 3.3 mW each.
 * The SRAMs have no layout, and DRC and LVS took them as black boxes with their LEF pins.
-* The DRC deck's 25,898 markers in rules that stock blocks also break are not judged.
+* The DRC deck's 25,907 markers (25,898 in release 1.1) in rules that stock blocks also
+  break are not judged.
 * The kit has no LVS deck, so LVS traced the metal of the GDS to the cells' pins and
   extracted no devices. It has no antenna rules either.
 * The slow and fast corners share one set of RC rules.
@@ -222,6 +250,12 @@ Not run, and estimates
 * Clock-domain crossings were searched in ``func`` only.
 * Scan capture (``scan_mode`` high, ``scan_en`` low) is not a sign-off mode and was not
   timed.
+* The ECO's changed registers are listed by hand in ``eco/registers.txt``, from the RTL
+  change. Equivalence of the final netlist with the patched RTL's netlist is what shows
+  the list complete.
+* ``make eco-bench-released`` runs the ECO's tests on release 1.1's RTL and fails there,
+  as it must. It is not part of ``make signoff``, and its failing lines are kept in the run
+  record "ECO of release 1.2".
 * The views check compares the Liberty models with flat timing for the sample, sync and
   ring ports only. The LEF was routed against in a trial of two copies in OpenROAD, not
   checked against the merged GDS of eight.
@@ -233,10 +267,11 @@ Open items
   hold buffers in all, but the ECO's route of 1,625 nets stopped on a pin without an
   access point (DRT-1231, run record "Hold margin before routing"), and the ECO step has
   no recovery for that.
-* Internal hold at FF is +5.5 ps with the block alone. The chip's flat timing, with the
+* Internal hold at FF is +6.0 ps with the block alone. The chip's flat timing, with the
   chip's clock tree at the block's pins, must confirm it.
-* The ring-reset bound of the specification assumes a bounded slot wait, which close
-  frame marks break (review B5); a ring reset during such a wait was not simulated.
+* A ring reset during a read that close frame marks hold is simulated (``reset_ring_held``,
+  ``reset_both_held``), but not swept over every cycle of the hold and of the marks'
+  end (review C2).
 * The worst clock-path slew is 91.2 ps of 100, at an enable gate 55 um from its driver,
   and the worst data slew 318.8 ps of 320, on a scan-enable net that keeps the wire of
   the route step.

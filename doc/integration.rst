@@ -7,8 +7,14 @@ with its own clock tree, power grid, scan chains and register-ring node. This pa
 what the chip must provide to each copy and what it can rely on in return. What the
 ports carry and how the registers work is in the interface document.
 
-Measured figures come from the release run of commit 7a3bd4b (run record "Release run
-of 7a3bd4b"), which signed off. They stand in the tables whose headings name that run.
+The hand-off is release 1.2, an ECO on release 1.1 that changes the ring node's handshake
+after a ring reset (Register ring, below) and leaves pins, supplies and the placement of
+every released cell as they were. Measured figures come from the release run of commit
+7a3bd4b (run record "Release run of 7a3bd4b"), which signed off release 1.1, and stand in
+the tables whose headings name that run. Release 1.2 was signed off in the release run
+of commit b721525. Its figures differ from those of 1.1 by about 1 ps in clock
+insertion, skew and arrival (implementation report, Targets), and its scan chains are
+given below.
 
 Clocks
 ------
@@ -334,7 +340,7 @@ placed database, so the order of flops in a chain changes from run to run and is
 the routed netlist. The chip connects the chains of the eight copies as its test plan
 requires.
 
-.. list-table:: Scan chains, release run of commit 7a3bd4b
+.. list-table:: Scan chains of release 1.2, release run of commit b721525
    :header-rows: 1
 
    * - chain
@@ -342,16 +348,22 @@ requires.
      - bits compared in the shift simulation
    * - 0, 3
      - 826 each
-     - 302 each
-   * - 1, 2, 4, 5, 6
+     - 303 each
+   * - 1, 2, 4, 5
      - 827 each
-     - 301 each
+     - 302 each
+   * - 6
+     - 828
+     - 301
    * - 7 (ring clock)
-     - 322
-     - 806
+     - 324
+     - 805
    * - all
-     - 6,109
-     - 2,915, none wrong
+     - 6,112
+     - 2,920, none wrong
+
+The ECO put its busy register into chain 6 and the two flops of its synchronizer into
+chain 7, so both are one and two flops longer than in release 1.1.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and clock ``scan_clk`` at up to
 100 MHz. Each rising edge moves every chain by one bit. The scan flops have only an
@@ -389,7 +401,9 @@ ring while a coefficient read can be held back by close frame marks.
 Views
 -----
 
-The hand-off views are built from the routed database of a full run by ``make views``.
+The hand-off views are those of release 1.2, which ``make signoff`` builds from the ECO's
+database into ``build/views_eco`` (``make views`` builds release 1.1's). Ports, pins and
+the LEF are the same for both releases.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +449,7 @@ against ``clk_core`` at its pin. The block samples them on every second core edg
 on those paths. The chip should time the models with propagated clocks: with ideal clocks
 OpenSTA subtracts the model's clock tree delay from its arcs.
 
-Hold inside the block is +5.5 ps at FF in both modes with the block alone, timed with
+Hold inside the block is +6.0 ps at FF in both modes with the block alone, timed with
 its own constraints, which assume a driving cell on each clock pin. A chip that times the
 copies flat, with its own tree at their clock pins, must check the block's internal hold
 paths there too, since those few ps are all the margin they keep.

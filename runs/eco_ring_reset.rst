@@ -15,8 +15,9 @@ Failing test on release 1.1
 ring reset, and then sends a register write and a register read of ``BIN_INCREMENT`` of
 bin 2 every 16 ``ring_clk`` periods while the marks go on. It expects them refused as
 busy, and once the marks stop, the write done and read back. ``make eco-bench-released``
-runs the new tests on the released RTL. In the release run's build folder it failed as
-follows (bench log of the run ``reset_ring+reset_ring_held+reset_ring_register``):
+runs the new tests on the released RTL. Run at commit 20a92e7, whose patches are those of
+the release run, it failed as follows (bench log of the run
+``reset_ring+reset_ring_held+reset_ring_register``):
 
 .. code-block:: text
 
@@ -83,14 +84,14 @@ about 11, and the setup step found nothing to repair.
 Before and after
 ----------------
 
-.. list-table:: Release 1.1 (run of 7a3bd4b) and release 1.2 (this ECO)
+.. list-table:: Release 1.1 and release 1.2, both signed off in the release run of b721525
    :header-rows: 1
 
    * - figure
      - 1.1
      - 1.2
    * - setup, ``func`` SS / TT / FF (ps)
-     - +23.7 / +298.2 / +353.7
+     - +23.7 / +201.4 / +222.2
      - +23.6 / +201.6 / +222.3
    * - hold, ``func`` and ``shift``, SS / TT / FF (ps)
      - +17.1 / +8.7 / +5.5
@@ -121,7 +122,10 @@ Before and after
      - 2,915 bits, 0 wrong
      - 2,920 bits, 0 wrong
 
-SETUP_NOTE
+Release 1.1's own release record gave setup of +298.2 / +353.7 ps at TT / FF. This run's
+sign-off of the same routed database gives +201.4 / +222.2 ps there, on the ``scan_out[6]``
+port path, and the ECO moves neither figure. The earlier run's report is no longer on the
+machine, so the difference was not traced. SS, the binding corner, agrees to 0.1 ps.
 
 Not checked
 -----------

@@ -200,6 +200,28 @@ the tool's own lines are in this folder.
      - ECO route stopped (DRT-1231)
      - not read
      - 137 fewer hold buffers in all, 1,625 nets for the ECO; margin stays 5 ps
+   * - ECO of release 1.2, development run (``eco_ring_reset.rst``)
+     - 2657650 to 20a92e7
+     - patch, ECO route, repair, fill and GDS on release 1.1's routed block, sign-off of
+       the ECO, own checks, slew check of the changed nets
+     - +23.6 / 0 (``func``)
+     - +6.0 (``func`` and ``shift``)
+     - 0
+     - 0
+     - 48,391
+     - every check passed but ``record``, which had no row yet; the new test failed on
+       1.1's RTL
+   * - release run (``full_run_b721525.rst``)
+     - b721525
+     - one ``make signoff``: release 1.1 and its ECO, release 1.2, each to GDS, signed
+       off, with own checks and views
+     - +23.6 / 0 (``func``, 1.2); +23.7 / 0 (1.1)
+     - +6.0 (1.2); +5.5 (1.1)
+     - 0
+     - 0
+     - 48,391 (1.2); 48,368 (1.1)
+     - SIGNOFF PASS for both; every own check, the ECO's slew check and both views
+       checks passed; exit status 0
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its

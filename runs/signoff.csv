@@ -18,3 +18,22 @@ kamet_ddc,setup_slack_ns,0.023683
 kamet_ddc,synth_cells,45149
 kamet_ddc,timed_endpoints,26116
 kamet_ddc,wire_length_um,226480
+kamet_ddc_eco,bench_core_cycles_per_output,2
+kamet_ddc_eco,bench_idle_from_ns,51192
+kamet_ddc_eco,bench_idle_to_ns,164232
+kamet_ddc_eco,bench_latency_samples,14
+kamet_ddc_eco,bench_load_from_ns,43009.8
+kamet_ddc_eco,bench_load_to_ns,48660
+kamet_ddc_eco,cell_area_um2,6664.2
+kamet_ddc_eco,core_area_um2,27924
+kamet_ddc_eco,die_area_um2,29407
+kamet_ddc_eco,excepted_endpoints,1964
+kamet_ddc_eco,exceptions,11
+kamet_ddc_eco,hold_slack_ns,0.006009
+kamet_ddc_eco,max_delays_ns,0.9412
+kamet_ddc_eco,period_ns,0.9412
+kamet_ddc_eco,power_mw,41.7706
+kamet_ddc_eco,setup_slack_ns,0.023638
+kamet_ddc_eco,synth_cells,45305
+kamet_ddc_eco,timed_endpoints,26128
+kamet_ddc_eco,wire_length_um,226778

@@ -18,7 +18,10 @@ in `eco/` and a scripted stage that copies the changed logic into 1.1's routed d
 its views are the hand-off.
 
 The release run, one `make signoff` that built and signed off both releases, ended with
-exit status RUN_EXIT: RUN_VERDICTS
+exit status 0: SIGNOFF PASS for both releases from the machine's `signoff` command (28
+checks passed for 1.1 and 29 for 1.2), every check of the project's own passed on both
+layouts, the slew check of the ECO's nets passed, and both sets of views were built and
+read back. Release 1.2 is signed off at the targets below.
 
 ![Routed layout of release 1.2](runs/layout.png)
 
@@ -30,11 +33,47 @@ channels, and the south band holds the datapath. It is drawn by
 ## Targets and results
 
 Every figure comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit RUN_COMMIT. RUN_HOW The record is `runs/RUN_RECORD`, the ECO's is
+clone of commit b721525. Release 1.1's flow steps in its build folder had been built from
+empty in the same clone by `make eco-final` at commit 2d60001, stopped once 1.1's GDS was
+written; no file that those steps read changed after, so `make signoff` found them current
+by their stamps and built the ECO's steps, both sign-offs, the checks and the views. Later
+commits add records and documents only. The record is `runs/full_run_b721525.rst`, the ECO's is
 `runs/eco_ring_reset.rst`, `runs/signoff.csv` holds both runs' sign-off figures, and
 `doc/implementation.rst` sets every target against them.
 
-RESULTS_TABLE
+| target | limit | release 1.2 (ECO) | release 1.1, same run | status |
+| --- | --- | --- | --- | --- |
+| core clock, setup in `func` at SS / TT / FF | 941.2 ps period | +23.6 / +201.6 / +222.3 ps | +23.7 / +201.4 / +222.2 ps | met |
+| hold in `func`, SS / TT / FF | 0 | +17.0 / +8.6 / +6.0 ps | +17.1 / +8.7 / +5.5 ps | met |
+| hold in `shift`, SS / TT / FF | 0 | +17.0 / +8.6 / +6.0 ps | +17.1 / +8.7 / +5.5 ps | met |
+| throughput (bench `workload`) | 2.0 core cycles an output | 2.0 | 2.0 | met |
+| latency (bench `workload`) | 18 samples (16 budgeted) | 14 | 14 | met |
+| placed cells | about 48,000 | 48,391 | 48,368 | met |
+| ECO size (sign-off `frozen`, goals) | 32 cells added, 4 removed, 0 resized or moved, 90 nets | 27 added, 4 removed, 0, 0, 59 nets rerouted | | met |
+| die | frozen, 29,400 to 29,414 um² | 202.068 x 145.530 um, 29,407 um², pins and placement of 1.1 kept | same | met |
+| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 273.6 ps, 291.8 ps | 272.6 ps, 291.8 ps | met |
+| skew within a domain, SS / FF | 80 ps | `clk_s` 66.7 / 44.3, `clk_q` 51.0 / 31.4, `clk_core` 39.8 / 30.7, `ring_clk` 34.4 / 29.3 ps | `ring_clk` 33.5 / 28.9 ps, others within 0.5 ps | met |
+| skew at crossings, SS / FF | 80 ps | 31.4 / 21.9 ps | 30.4 / 21.4 ps | met |
+| clock slew at register pins (sign-off `clocks`, TT) | 60 ps | 35.2 ps | 35.1 ps | met |
+| clock slew at every clock-tree pin, every corner and mode | 100 ps | 91.2 ps (SS) | 91.2 ps | met |
+| data slew (sign-off `electrical`) | 320 ps | 318.8 ps (FF), a released net | 318.8 ps | met |
+| data slew on the 46 nets that the ECO changed (own check) | 272 ps (flow margin of 15%) | 202.8 ps (SS) | | met |
+| SLVT share | 32% of cells | 12.1% | 12.1% | met |
+| idle power against full load | 15% | 8.6% | 8.6% | met |
+| static IR drop | 2% | 0.40% VDD, 0.38% VSS | 0.40%, 0.38% | met |
+| routing, DRC, LVS, antenna | clean | 0 router violations, 0 DRC (25,907 stock markers), LVS clean | 0, 0 (25,898), clean | met |
+| equivalence | proved | to the patched RTL's netlist and to the patched RTL | to 1.1's | met |
+| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | 99.6%, 98.7% | met |
+| mutants | 85% all, 70% control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | met |
+| scan shift, every chain | no wrong bit | 2,920 bits through 8 chains, 0 wrong | 2,915 bits, 0 wrong | met |
+| four-state reset simulation | no unknown control output | 0 of 1,112 samples | 0 of 1,112 | met |
+| views against the block's timing | 1 ps | 0.14 (SS), 0.12 (TT), 0.08 (FF) ps | same | met |
+| ring reset while close marks hold a read (bench `reset_ring_held`) | refused as busy, then done and performed | passes | fails: a write reported done and not performed | met in 1.2 |
+
+Release 1.1's own release record gave setup of +298.2 / +353.7 ps at TT / FF. This run's
+sign-off of the same routed database (its `5_3_fillcell.odb` has the same MD5 sum) gives
++201.4 / +222.2 ps there, on the `scan_out[6]` port path; the earlier run's report is no
+longer on the machine, so the difference was not traced. SS, which binds, agrees.
 
 ## Closed and open
 
@@ -46,8 +85,8 @@ placement of every released cell to 1.1's database (`[frozen]`).
 
 Closed:
 - Specification, interface, integration notes, implementation report and review table;
-  reference model; RTL of every unit at `NUM_BINS = 8`; testbench with sixteen tests in
-  twelve runs and an SRAM model that checks each history bank's enable schedule;
+  reference model; RTL of every unit at `NUM_BINS = 8`; testbench with thirteen tests in
+  twelve runs (sixteen with the ECO's) and an SRAM model that checks each history bank's enable schedule;
   constraints for `func` and `shift` with a clock-path slew limit; the flow from RTL to
   GDS with scan stitching, clock taps, SRAM clock branches, hold repair in both modes,
   routing and a post-route ECO step that routes only the changed nets; stage reruns by
@@ -129,4 +168,5 @@ OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 - `doc/integration.rst`: what the chip level provides and can rely on
 - `doc/implementation.rst`: what was run for this release and every target against it
 - `doc/design_review.rst`: faults found in the plan and their fixes
+- `eco/`: the patches, the list of changed registers and the scripts of the release 1.2 ECO
 - `runs/`: run records and the run table
