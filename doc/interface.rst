@@ -322,8 +322,9 @@ all, and until the core side has finished it the node reports busy and refuses w
 read frames. A transfer that close frame marks do not hold finishes inside the reset, so
 the node leaves the reset free. A coefficient read that close marks hold back keeps the
 node busy for as long as they go on, and the 16 periods then count from the last mark.
-The fetch's data words read zero after a ring reset. Release 1.1 freed the node at the end of the reset, so that a
-frame accepted then could be reported done without being performed.
+The fetch's data words read zero after a ring reset. Release 1.1 freed the node at the
+end of the reset, so that a frame accepted then could be reported done without being
+performed.
 
 Order of requests
 -----------------
