@@ -11,8 +11,8 @@ What was run
 ------------
 
 The figures are those of the release run of commit b721525, which built and signed off
-release 1.1 and its ECO, release 1.2. A fresh clone ran one command, once, from start to
-end:
+release 1.1 and its ECO, release 1.2. A clone with an empty build folder ran, once, from
+start to end:
 
 .. code-block:: text
 

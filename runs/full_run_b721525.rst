@@ -1,7 +1,8 @@
 Release run of b721525
 ======================
 
-A fresh clone of commit b721525 ran one command, with its build folder on local disk:
+A clone made at 18:39 with an empty build folder, moved from commit 2d60001 to b721525 at
+20:19, ran this command:
 
 .. code-block:: text
 

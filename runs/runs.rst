@@ -213,8 +213,9 @@ the tool's own lines are in this folder.
        1.1's RTL
    * - release run (``full_run_b721525.rst``)
      - b721525
-     - one ``make signoff``: release 1.1 and its ECO, release 1.2, each to GDS, signed
-       off, with own checks and views
+     - ``make signoff`` on release 1.1's flow steps that ``make eco-final`` had built just
+       before in the same folder: the ECO of release 1.2 to GDS, both signed off, own
+       checks and views
      - +23.6 / 0 (``func``, 1.2); +23.7 / 0 (1.1)
      - +6.0 (1.2); +5.5 (1.1)
      - 0

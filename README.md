@@ -17,7 +17,8 @@ in `eco/` and a scripted stage that copies the changed logic into 1.1's routed d
 (27 cells added, 4 removed, 59 nets rerouted, nothing else moved). The ECO's database and
 its views are the hand-off.
 
-The release run, one `make signoff` that built and signed off both releases, ended with
+The release run, a `make signoff` that built release 1.2 and signed off both releases on
+release 1.1's flow steps built just before in the same folder, ended with
 exit status 0: SIGNOFF PASS for both releases from the machine's `signoff` command (28
 checks passed for 1.1 and 29 for 1.2), every check of the project's own passed on both
 layouts, the slew check of the ECO's nets passed, and both sets of views were built and
