@@ -29,13 +29,14 @@ coverage:
 include flow/flow.mk
 -include scripts/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # constraints and taps on the placed database, every mode and corner
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
-# what CI runs on every landing: the RTL checks beside the flow through placement, and the
-# ECO's patched sources through the bench
+# what CI runs on every landing: the RTL checks beside the flow through placement, the
+# ECO's patched sources through the bench, and the grade's lock and design description
 ci-function:
 	python3 model/check_model.py
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(SIGNOFF_CORES)
@@ -46,18 +47,20 @@ ci-flow:
 	$(MAKE) floorplan-check
 
 ci:
-	$(MAKE) -j3 ci-function ci-flow eco-bench
+	$(MAKE) -j4 ci-function ci-flow eco-bench grade-design
 
-# Release 1.1 from a clean checkout to GDS, then its sign-off, the project's own checks and
-# its views with their read-back check; beside them the ECO of release 1.2 to GDS, and then
-# its sign-off, checks and views, which are the hand-off. SIGNOFF_FLAGS=--record writes
-# both runs' figures to runs/signoff.csv. Everything after a sign-off runs whatever the
-# verdict, and the target fails if any part failed.
+# Releases 1.1 and 1.2 and the 1.2 GHz grade from a clean checkout. Release 1.1's flow
+# (FLOW_CPUS) and the grade's (GRADE_CPUS) run side by side to GDS. Release 1.1's
+# sign-off, own checks and views then run beside the ECO of release 1.2 to GDS, whose
+# sign-off, checks and views (the hand-off of release 1.2) follow; the grade's sign-off,
+# checks and views start once release 1.2's database stands, which its [frozen] section
+# reads. SIGNOFF_FLAGS=--record writes the three runs' figures to runs/signoff.csv.
+# Everything after a sign-off runs whatever the verdict, and the target fails if any part
+# failed.
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff:
 	status=0; \
-	$(MAKE) -k -j2 signoff-base eco-final || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k -j3 signoff-base eco-signoff grade-signoff || status=1; \
 	$(MAKE) -j4 views-check $(ECO_VIEWS) || status=1; \
 	exit $$status
 
@@ -88,7 +91,10 @@ VIEWS_LOG = $(VIEWS)/logs
 VIEWS_INPUT_TRANSITION := 20
 VIEWS_LOAD := 4
 VIEWS_TOLERANCE := 1
-VIEWS_PORTS = INPUT_TRANSITION=$(VIEWS_INPUT_TRANSITION) OUTPUT_LOAD=$(VIEWS_LOAD) SDC=constraints/$(DESIGN)_func.sdc
+VIEWS_SDC_PREFIX := constraints/$(DESIGN)
+VIEWS_CORE_PERIOD := 941.2
+VIEWS_PORTS = INPUT_TRANSITION=$(VIEWS_INPUT_TRANSITION) OUTPUT_LOAD=$(VIEWS_LOAD) SDC=$(VIEWS_SDC_PREFIX)_func.sdc \
+  CORE_PERIOD=$(VIEWS_CORE_PERIOD)
 
 VIEWS_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_func_$(corner).lib $(VIEWS)/$(DESIGN)_func_$(corner)_early.lib \
@@ -116,17 +122,17 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS_RESULTS)/6_final.odb scripts/views_lef.tcl
 
 # One corner a session: with several loaded, a model's arcs mix the corners. Each
 # session writes the corner's model and its early twin, for hold.
-$(VIEWS)/$(DESIGN)_func_%.lib $(VIEWS)/$(DESIGN)_func_%_early.lib: $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/%.spef constraints/$(DESIGN)_func.sdc \
+$(VIEWS)/$(DESIGN)_func_%.lib $(VIEWS)/$(DESIGN)_func_%_early.lib: $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/%.spef $(VIEWS_SDC_PREFIX)_func.sdc \
     scripts/views_design.tcl scripts/views_corner.tcl scripts/views_liberty.tcl
 	@mkdir -p $(VIEWS_LOG)
 	CORNER=$* NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_RUN)/parasitics/$*.spef OUTPUT=$(VIEWS)/$(DESIGN)_func_$*.lib \
 	  $(VIEWS_PORTS) $(VIEWS_STA) scripts/views_liberty.tcl > $(VIEWS_LOG)/liberty_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/liberty_$*.log; rm -f $(VIEWS)/$(DESIGN)_func_$*.lib $(VIEWS)/$(DESIGN)_func_$*_early.lib; exit 1; }
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/SS.spef \
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_SDC_PREFIX)_%.sdc $(VIEWS_NETLIST) $(VIEWS_RUN)/parasitics/SS.spef \
     scripts/views_design.tcl scripts/views_sdc.tcl
 	@mkdir -p $(VIEWS_LOG)
-	MODE=$* NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_RUN)/parasitics/SS.spef OUTPUT=$@ \
+	MODE=$* SOURCE=$< NETLIST=$(VIEWS_NETLIST) SPEF=$(VIEWS_RUN)/parasitics/SS.spef OUTPUT=$@ \
 	  $(VIEWS_STA) scripts/views_sdc.tcl > $(VIEWS_LOG)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/sdc_$*.log; rm -f $@; exit 1; }
 

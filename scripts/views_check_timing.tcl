@@ -122,7 +122,7 @@ close $channel
 read_verilog $top
 link_design views_top
 
-create_clock -name clk_core -period 941.2 [get_ports clk_core]
+create_clock -name clk_core -period $::env(CORE_PERIOD) [get_ports clk_core]
 create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 # With ideal clocks OpenSTA takes the model's clock tree delay out of its arcs, as a chip
 # does before its clock tree is built. The chip's sign-off propagates them.

@@ -1,0 +1,1 @@
+../kamet_ddc_1200_func.sdc

@@ -1,0 +1,1 @@
+../kamet_ddc/eco.tcl

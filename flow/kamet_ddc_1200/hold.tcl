@@ -1,0 +1,1 @@
+../kamet_ddc/hold.tcl

@@ -1,0 +1,1 @@
+../../kamet_ddc/hooks/post_synth.tcl

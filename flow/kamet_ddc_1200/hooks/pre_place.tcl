@@ -1,0 +1,1 @@
+../../kamet_ddc/hooks/pre_place.tcl
