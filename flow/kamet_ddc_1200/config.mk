@@ -3,11 +3,12 @@
 # The standard part's configuration, with only what the grade changes overridden below,
 # each with its reason. The scripts and hooks in this folder are links to the standard
 # part's, except where the grade has its own; the standard part's variables name this
-# folder once BLOCK_DIR is set to it below.
+# folder once BLOCK_DIR is set to it below. This folder's own name is taken before the
+# include, which changes the last makefile read.
 
-include $(dir $(lastword $(MAKEFILE_LIST)))../kamet_ddc/config.mk
-
-BLOCK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_DIR)/../kamet_ddc/config.mk
+BLOCK_DIR := $(GRADE_DIR)
 
 # Results under the grade's own name, beside the standard part's
 export DESIGN_NICKNAME = kamet_ddc_1200
