@@ -323,3 +323,58 @@ C2 to C6.
      - minor
      - Integration notes (Resets, Register ring) and the implementation report updated.
      - documents
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan's section on the 1.2 GHz grade and its locked limits were reviewed by a
+reviewer who had no part in them, hunting faults against the budgets, which gave cases G1
+and G2. The first trial of the grade gave case G3. The grade changes no RTL, so no
+review of a patch was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan kept the released design description for the grade. Its ``clk_core``
+       entry is 0.9412 ns, and sign-off passes the first clock's period to every bench
+       run, so the workload, idle and netlist runs would run 12.9% slow against the
+       grade's 833.3 ps constraints: the power check fails, or power is 11% low and IR
+       drop cannot be judged.
+     - serious
+     - The grade has its own design description, generated from release 1.2's by
+       ``grade/design_grade.py`` with ``clk_core`` at 0.8333 ns (period and target) and
+       nothing else changed but file paths; its run list is the ECO's (specification,
+       Speed grade at 1.2 GHz).
+     - the bench log's clock probe, 0.834 ns (``SIGNOFF clock clk_core 0.834000``); the
+       grade's sign-off ``power`` and ``ir`` checks
+   * - G2
+     - The limits can hold only each clock's own uncertainty, and OpenSTA applies the
+       capturing clock's to a crossing. A grade SDC without the crossing uncertainty
+       lines meets every locked limit, and a 790 ps gain-bus path then shows +18 ps
+       where the budget gives −57 ps.
+     - serious
+     - The specification states the crossing uncertainties (50 ps from ``clk_s``, 100 ps
+       from ``clk_q``, into the faster clocks), and the grade's SDC sets them as the
+       released one does.
+     - the uncertainty line of each crossing's worst path in the run records
+       (``inter-clock uncertainty -100.0`` and ``-50.0``)
+   * - G3
+     - The locked bench's ``idle`` test reads STATUS a fixed 105 ring periods after the
+       core reset, meant as about 1,030 samples. At 833.3 ps that is about 1,140
+       samples, after STATUS.idle has risen, so none of its 12 reads falls between
+       filled and idle and the test fails, although the block does the same thing in
+       the same samples. Coverage and mutants, which need every run to pass, stop on it.
+     - moderate
+     - The bench is locked for the grade, so it stays, and the four misses are listed in
+       ``signoff/pending``. A copy of the bench with only that read moved to 94 ring
+       periods, the same sample count at 1.2 GHz, stands in, and the idle-power check
+       takes its activity from the copy's idle run.
+     - ``make grade-function-idle``: the bench (4 of 12 reads show filled without idle,
+       as at 1.0625 GHz), coverage and mutants on the copy at 833.3 ps

@@ -384,6 +384,87 @@ sharp edge, and the gates and taps at the roots, where a slow edge spreads into 
 branch below. Both SDCs set the limit on every clock, and the project's clock-tree check
 reads it back at SS, TT and FF.
 
+Speed grade at 1.2 GHz
+----------------------
+
+A second part runs the same block with ``clk_core`` at 1.2 GHz, so 600 MS/s. It has the
+function of release 1.2, cycle for cycle at every port, with the same latency of 14
+sample periods, and drops into the same sites: the die, the pins, their order and their
+edges are release 1.2's. Only the clock and what follows from it differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - 833.3 ps
+     - 25 ps
+     - 8 ps
+   * - ``clk_s``
+     - 1,666.6 ps
+     - 50 ps
+     - 8 ps
+   * - ``clk_q``
+     - 3,333.2 ps
+     - 100 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 20 ns
+     - 600 ps
+     - 8 ps
+   * - ``scan_clk``
+     - 10 ns, ``shift`` only
+     - 300 ps
+     - 8 ps
+
+Setup uncertainty is 3% of each clock's period. A path that crosses from a divided clock
+into a faster one takes the larger uncertainty of its two clocks: 50 ps from ``clk_s`` and
+100 ps from ``clk_q``, into ``clk_core`` and (from ``clk_q``) ``clk_s``. The grade's
+constraints set these crossing uncertainties themselves, as the standard part's do,
+because a per-clock figure alone gives a crossing the capturing clock's. The budgets that
+follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - core register to register, after uncertainty
+     - 913 ps
+     - 808 ps
+   * - ``clk_q`` to ``clk_core`` (gain bus), after 100 ps
+     - 828 ps
+     - 733 ps
+   * - ``clk_s`` to ``clk_core``, after 50 ps
+     - 885 ps
+     - 783 ps
+   * - sample input, pin to register
+     - 976 ps
+     - 767 ps
+   * - sample output, register to pin
+     - 1,076 ps
+     - 867 ps
+   * - divider sync
+     - 443 ps
+     - 338 ps
+
+The chip keeps the same time outside the block, so every port budget stays in ps: 850 ps
+in and 750 ps out on the sample ports against ``clk_s``, 470 ps on ``div_sync``, 9 ns on
+the ring ports and, in ``func``, 470 ps on the idle scan ports. The reset paths and the
+ring crossings are bounded to one core period, 833.3 ps. Every other target is the
+standard part's: skew 80 ps, insertion 350 and 420 ps, clock-path slew 100 ps, idle power
+at most 15% of full load, SLVT at most 32% of cells, routing on M1 to M7, and static IR
+drop at most 2%, with 2.26 mW per SRAM (the 2.0 mW estimate scaled with the clock).
+
+The bench takes its clock period from the grade's own design description, generated from
+release 1.2's with ``clk_core`` at 0.8333 ns and nothing else changed but file paths. The
+bench's clock generator works in whole ps, so its period is 834 ps, within 0.1% of the
+constraints'.
+
 Floorplan
 ---------
 

@@ -158,8 +158,26 @@ after 250 resizes. The stage's own report after it:
    clk_s               1.7          0.0       7653
    ring_clk           33.1          0.0       1122
 
-Detailed route of this trial was started and stopped within minutes, when the full run
-began; it has no result.
+Detailed route then ran on the same 7 cores (its make was stopped, but the router went on
+to the end): 0 violations after 37 minutes. The released ECO script's check pass
+(``ECO_PASS=check_func``), with a fresh extraction of the routed database at SS, gave
+before any post-route repair:
+
+.. code-block:: text
+
+   == 5_2_route, func at slow, fresh extraction
+   Setup at slow
+   clock          WNS (ps)     TNS (ps)  endpoints
+   clk_core           14.4          0.0       8700
+   clk_q             119.7          0.0       2557
+   clk_s              16.6          0.0       7653
+   ring_clk           74.3          0.0       1122
+   Hold at slow
+   clk_core           -2.4         -2.5       7980
+   max slew violations 0, max capacitance violations 0
+
+Setup rose by 14 ps from global route to detailed route. Hold at FF, which the ECO step
+repairs, was not reported, and the trial's ECO step, fill and GDS were not run.
 
 What the next run takes from this
 ---------------------------------

@@ -223,6 +223,16 @@ the tool's own lines are in this folder.
      - 48,391 (1.2); 48,368 (1.1)
      - SIGNOFF PASS for both; every own check, the ECO's slew check and both views
        checks passed; exit status 0
+   * - 1.2 GHz grade, first trial (``grade_first_trial.rst``)
+     - 82cc81d, less ``SLEW_MARGIN``, the ``scan_en`` false path and the fixed pins
+     - synthesis to detailed route at 833.3 ps on 7 threads
+     - −44.4 at placement; +0.1 / 0 at global route; +14.4 / 0 after routing
+     - −2.4 at SS after routing (FF not read)
+     - 0
+     - not run
+     - 53,686 at global route
+     - closes with the released repairs; the ABC target is saturated (600 ps gave the
+       same netlist); pins then fixed to release 1.1's
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its
