@@ -95,6 +95,9 @@ grade-signoff: grade-final eco-final grade-idle-sources
 GRADE_IDLE_SOURCES := $(BUILD)/grade/idle_src
 GRADE_IDLE_READ := 94
 GRADE_IDLE_DESIGN := $(BUILD)/grade/idle_design.json
+# The grade's configuration under a name of its own, so that the grade's pending rows for
+# the locked test do not apply to the copy
+GRADE_IDLE_CONFIG := signoff/$(GRADE)_idle.toml
 grade-idle-sources:
 	$(call copy_sources,$(GRADE_IDLE_SOURCES),$(BUILD)/grade/idle_copy.json,$(GRADE_PATCHES))
 	test "$$(grep -c 'while (ring_cycle < start + 105)' $(GRADE_IDLE_SOURCES)/tb/kamet_ddc_tb_runs.svh)" = 1
@@ -103,7 +106,7 @@ grade-idle-sources:
 	python3 grade/design_grade.py $(BUILD)/grade/idle_copy.json clk_core $(GRADE_PERIOD_NS) $(GRADE_IDLE_DESIGN)
 
 grade-function-idle: grade-idle-sources
-	signoff run $(GRADE_CONFIG) --only design,bench,coverage,mutants -D grade_design=$(GRADE_IDLE_DESIGN) \
+	signoff run $(GRADE_IDLE_CONFIG) --only design,bench,coverage,mutants -D grade_design=$(GRADE_IDLE_DESIGN) \
 	  --out $(SIGNOFF_OUT)/grade_function_idle -j $(SIGNOFF_CORES)
 
 # The flow up to global route, where closure ideas are judged
