@@ -477,3 +477,34 @@ the typical view and are estimates:
 The GDS holds the SRAMs as empty cells, and the block's DRC and LVS took them as black
 boxes with their LEF pins. The chip must put in the memory's real layout and check it
 there.
+
+The 1.2 GHz part
+----------------
+
+The 1.2 GHz part (release 1.3) is the same block at a higher ``clk_core``: release 1.2's
+function, registers and ring, implemented anew in release 1.2's outline. The chip can
+place either part in the same eight sites.
+
+What stays the same:
+
+* The LEF: the same die, the same pins in the same places on the same layers (sign-off
+  holds the part's pins, pin order and outline to release 1.2's database), the same M7
+  supply straps and the same obstruction of M1 to M7.
+* The function at every port, cycle for cycle, with the latency of 14 sample periods,
+  the register map and the register ring (interface document), and the bring-up, reset
+  and ``div_sync`` rules above. ``ring_clk`` and ``scan_clk`` keep their periods.
+* The port budgets in ps (Port timing): the chip keeps the same time outside the block.
+* Eight scan chains on the same ports. Their flops are stitched anew by placement, so the
+  order within each chain is the part's own and is read from its netlist.
+
+What differs for the chip:
+
+* ``clk_core`` runs at 1.2 GHz (833.3 ps), so ``clk_s`` at 600 MHz and ``clk_q`` at
+  300 MHz. The part was timed with 25 ps of setup uncertainty on ``clk_core``, 50 ps on
+  ``clk_s`` and 100 ps on ``clk_q``, the larger one on each crossing, and 8 ps of hold
+  uncertainty.
+* The views: the part's own GDS, netlist, SPEF, Liberty models and SDCs, which ``make
+  signoff`` builds into ``build/views_1200``. The SDCs are written from
+  ``constraints/kamet_ddc_1200_func.sdc`` and ``_shift.sdc``. The models are built and
+  checked as above, and hold the part's own arcs.
+* Power, IR drop, clock insertion and the hold margins, given below from the release run.

@@ -29,7 +29,7 @@ MAKEOVERRIDES := $(filter-out GRADE_%,$(MAKEOVERRIDES))
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_BLOCK=$(GRADE) FLOW_WORK=$(GRADE_WORK) \
   FLOW_THREADS=$(GRADE_THREADS) FLOW_CPUS=$(GRADE_CPUS) 'synth_inputs=$(GRADE_SYNTH_INPUTS)'
 
-.PHONY: grade-sources grade-place grade-final grade-status grade-report grade-bench grade-paths grade-paths-run grade-signoff grade-function-idle grade-grt grade-design grade-idle-sources grade-pins
+.PHONY: grade-sources grade-place grade-final grade-status grade-report grade-bench grade-paths grade-paths-run grade-signoff grade-function-idle grade-grt grade-design grade-idle-sources grade-pins grade-floorplan-check
 
 # Release 1.2's patched copy of the sources, and its design description with clk_core at
 # the grade's period
@@ -123,3 +123,7 @@ grade-pins: $(FLOW_RESULTS)/3_2_place_iop.tcl
 	  echo "# write_pin_placement output (3_2_place_iop.tcl). The place_pins that follows this hook"; \
 	  echo "# then has no pin left to place."; \
 	  cat $<; } > flow/$(GRADE)/pins.tcl
+
+# The floorplan check on the grade's placed database
+grade-floorplan-check:
+	$(GRADE_FLOW) floorplan-check

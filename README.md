@@ -4,32 +4,39 @@ kamet-ddc is a delay-Doppler channel convolver for one link of a wideband channe
 emulator. It takes a 531.25 MS/s stream of 12-bit complex samples, keeps a 1,024-sample
 history, and sums eight delay bins, each multiplied by a complex gain that a quarter-rate
 engine interpolates from a host-loaded fading sequence. One 16-bit complex output leaves
-per input, 14 sample periods later. The block is hardened flat in ASAP7 at 1.0625 GHz with
-six SRAMs, and is configured over a register ring on its own clock.
+per input, 14 sample periods later. The block is hardened flat in ASAP7 with six SRAMs,
+at 1.0625 GHz and as a 1.2 GHz grade that takes 600 MS/s, and is configured over a
+register ring on its own clock.
 
-This is release 1.2 of the block, a functional ECO on release 1.1. Release 1.1 let a
-ring reset free the register-ring node while the core side still held a coefficient read
-that close frame marks kept waiting for its slot, and the next write to the node was then
-reported done without being performed. Release 1.2 adds a busy level from the core side,
-which the node waits for after a ring reset. As for a released block, the RTL, bench and
-flow of 1.1 stay as they are and `make` still builds the 1.1 database; the fix is a patch
-in `eco/` and a scripted stage that copies the changed logic into 1.1's routed database
-(27 cells added, 4 removed, 59 nets rerouted, nothing else moved). The ECO's database and
-its views are the hand-off.
+The block comes as two parts that drop into the same sites, with the same outline, pins,
+function and ring:
 
-The release run, a `make signoff` that built release 1.2 and signed off both releases on
-release 1.1's flow steps built just before in the same folder, ended with
-exit status 0: SIGNOFF PASS for both releases from the machine's `signoff` command (28
-checks passed for 1.1 and 29 for 1.2), every check of the project's own passed on both
-layouts, the slew check of the ECO's nets passed, and both sets of views were built and
-read back. Release 1.2 is signed off at the targets below.
+- **Release 1.2, 1.0625 GHz** (531.25 MS/s): a functional ECO on release 1.1. Release
+  1.1 let a ring reset free the register-ring node while the core side still held a
+  coefficient read that close frame marks kept waiting for its slot, and the next write
+  to the node was then reported done without being performed. Release 1.2 adds a busy
+  level from the core side, which the node waits for after a ring reset. As for a
+  released block, the RTL, bench and flow of 1.1 stay as they are and `make` still builds
+  the 1.1 database; the fix is a patch in `eco/` and a scripted stage that copies the
+  changed logic into 1.1's routed database (27 cells added, 4 removed, 59 nets rerouted,
+  nothing else moved). The ECO's database and its views are the hand-off.
+- **Release 1.3, the 1.2 GHz grade** (600 MS/s): release 1.2's sources implemented anew
+  with `clk_core` at 833.3 ps, in release 1.2's outline with its pins, pin order and
+  edges (`flow/kamet_ddc_1200`, `constraints/kamet_ddc_1200_*.sdc`, `grade/`,
+  `signoff/kamet_ddc_1200.toml`). No RTL changed: the released repairs closed timing.
 
-![Routed layout of release 1.2](runs/layout.png)
+The release run, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+b84c61b with an empty build folder, built releases 1.1 and 1.2 and the grade and signed
+off all three: ⟪VERDICTS⟫
 
-The picture shows M2 (blue), M3 (red), M4 (green) and the M7 supply straps (grey) of
-release 1.2: the six SRAMs stand in the north row with their pins facing three logic
-channels, and the south band holds the datapath. It is drawn by
-`scripts/layout_picture.py` from the release run's final GDS of the ECO.
+Release 1.2 (left) and the 1.2 GHz grade (right), routed:
+
+<img src="runs/layout.png" alt="Routed layout of release 1.2" width="49%"> <img src="runs/layout_1200.png" alt="Routed layout of the 1.2 GHz grade" width="49%">
+
+The pictures show M2 (blue), M3 (red), M4 (green) and the M7 supply straps (grey): the
+six SRAMs stand in the north row with their pins facing three logic channels, and the
+south band holds the datapath. They are drawn by `scripts/layout_picture.py` from the
+release run's final GDS of each part.
 
 ## Targets and results
 
