@@ -1,45 +1,46 @@
 Implementation report
 =====================
 
-kamet-ddc is implemented flat in ASAP7 at 1.0625 GHz from the RTL, constraints, flow
-scripts and sign-off configuration of this repository. This report states what was run
-for the current figures, with which tools, and how each target of the specification
-fares in that run. The run records in the runs folder keep the tool output and the
-history of earlier runs.
+kamet-ddc is implemented flat in ASAP7 at 1.0625 GHz, and as a 1.2 GHz grade, from the
+RTL, constraints, flow scripts and sign-off configurations of this repository. This
+report states what was run for the current figures, with which tools, and how each
+target of the specification fares in that run. The run records in the runs folder keep
+the tool output and the history of earlier runs.
 
 What was run
 ------------
 
-The figures are those of the release run of commit b721525, which built and signed off
-release 1.1 and its ECO, release 1.2. A clone with an empty build folder ran, once, from
-start to end:
+The figures are those of the release run of commit b84c61b, which built and signed off
+release 1.1, its ECO release 1.2, and the 1.2 GHz grade (release 1.3). A clone with an
+empty build folder ran, once, from start to end:
 
 .. code-block:: text
 
-   make signoff SIGNOFF_FLAGS=--record
+   make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=5
 
-with ``SIGNOFF_CORES=7 FLOW_CPUS=0-7 FLOW_THREADS=8`` for the machine. Release 1.1's
-flow steps in its build folder had been built from empty in the same clone by ``make
-eco-final`` at commit 2d60001, stopped once 1.1's GDS was written. No file that those
-steps read changed after, so ``make signoff`` found them current by their stamps and ran
-everything else.
-
-For release 1.1 it builds the flow from synthesis to GDS (synthesis, floorplan in the
-frozen die, placement with scan stitching, clock tree with clock taps and SRAM branches,
-hold repair at FF in ``func`` and then in ``shift``, global and detailed routing, the ECO
-step, fill and GDS), runs ``signoff run signoff/kamet_ddc.toml --record``, the project's
-own checks (``make checks``) and builds and reads back its views (``make views-check``).
-Beside that it builds release 1.2 (``eco/eco.mk``): the patched copy of the sources is
-synthesized with the released script, the cones of the changed registers are copied into
-release 1.1's routed database, the changed nets are routed, hold, setup and slew are
-repaired, and the flow's finish writes the GDS. Then it runs ``signoff run
-signoff/kamet_ddc_eco.toml --record``, the same own checks on the ECO's layout, a slew
-check of the nets that the ECO changed, and the ECO's views with their check.
-It ended with exit status 0, 2 hours 16 minutes after it started: SIGNOFF PASS for
-release 1.1 (28 checks passed, six with nothing to judge) and for release 1.2 (29 passed,
-five with nothing to judge), every own check passed on both layouts, the slew check of
-the ECO's nets passed, and both views checks passed. The run record "Release run of
-b721525" has the steps and their times, and "ECO of release 1.2" the ECO's changes.
+Release 1.1's flow ran on 8 threads on cores 7 to 14 and the grade's on 7 threads on
+cores 0 to 6, side by side. For release 1.1 the run builds the flow from synthesis to
+GDS (synthesis, floorplan in the frozen die, placement with scan stitching, clock tree
+with clock taps and SRAM branches, hold repair at FF in ``func`` and then in ``shift``,
+global and detailed routing, the ECO step, fill and GDS), runs ``signoff run
+signoff/kamet_ddc.toml --record``, the project's own checks (``make checks``) and builds
+and reads back its views (``make views-check``). Beside that it builds release 1.2
+(``eco/eco.mk``): the patched copy of the sources is synthesized with the released
+script, the cones of the changed registers are copied into release 1.1's routed
+database, the changed nets are routed, hold, setup and slew are repaired, and the flow's
+finish writes the GDS. Then it runs ``signoff run signoff/kamet_ddc_eco.toml --record``,
+the same own checks on the ECO's layout, a slew check of the nets that the ECO changed,
+and the ECO's views with their check. The grade (``grade/grade.mk``) runs the released
+flow's steps on its own design folder, ``flow/kamet_ddc_1200``, with release 1.2's
+patched sources and its own constraints, then ``signoff run signoff/kamet_ddc_1200.toml
+--record``, the own checks and its views with their check, once release 1.2's database
+stands (its ``[frozen]`` section reads it). It started at 01:26 and ended with exit status 2 (make's code for a failed recipe) at 05:35: SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29),
+SIGNOFF OPEN for the grade (25 passed; bench, coverage, mutants and gate simulation open,
+each only for the locked ``idle`` test, which ``signoff/pending`` lists). Every own check
+and both views checks passed on releases 1.1 and 1.2. On the grade the clock-tree check
+failed (``clk_s`` skew, and clock slew at three clock gates), its other own checks passed (idle power 8.4% of full load, SLVT 13.2%, scan shift of 2,912 bits, the four-state reset simulation), and its views were built and read back within 0.11 ps. The run record "Release run of
+b84c61b" has the steps and their times, "ECO of release 1.2" the ECO's changes and
+"1.2 GHz grade: closure" the grade's stages and paths.
 
 The ECO step of the flow works on the routed block. It repairs hold at FF in both modes
 to a 6 ps margin, and setup, slew and capacitance at SS, timing each with parasitics that
@@ -53,9 +54,12 @@ pass for the patch, and its repair passes at a hold margin of 5 ps
 CI runs ``.ci/run`` on every landing. It checks that the tools are installed and runs
 ``make ci``: the model's check of the bench cases, then lock, design, bench, coverage
 and mutants on the RTL, beside the flow through placement, ``signoff run --early`` on the
-placed database in both modes, the floorplan check, and lock, design and bench on the
-ECO's patched sources. It passed with an empty ``HOME`` on commit b721525 in 27 minutes, beside the release run,
-and on the landing commit of this release.
+placed database in both modes, the floorplan check, lock, design and bench on the ECO's
+patched sources, and lock and design of the grade. It passed with an empty ``HOME`` on
+commit 29416aa in 41 minutes at low priority beside the release run. That commit adds to
+the release run's b84c61b only documents, the stand-in configuration of the grade's idle
+test and its make target; later commits add a make target (the grade's floorplan check)
+and documents.
 
 .. list-table:: Tools
    :header-rows: 1
@@ -227,6 +231,123 @@ figure follows in parentheses.
      - checked in CI on the placed database, not part of this run
      - not run
 
+The 1.2 GHz grade
+-----------------
+
+.. list-table:: Targets of the 1.2 GHz grade in the release run of commit b84c61b
+   :header-rows: 1
+   :widths: 30 22 34 14
+
+   * - target
+     - limit
+     - figure
+     - status
+   * - setup in ``func``, SS / TT / FF
+     - 0 at 833.3 ps, 3% uncertainty, 50 and 100 ps on the crossings
+     - +9.5 / +73.2 / +92.7 ps
+     - met
+   * - hold in ``func``, SS / TT / FF
+     - 0, 8 ps uncertainty
+     - +9.1 / +6.1 / +6.0 ps
+     - met
+   * - setup in ``shift``, SS / TT / FF
+     - 0 at 10 ns
+     - +758.2 / +782.4 / +795.1 ps
+     - met
+   * - hold in ``shift``, SS / TT / FF
+     - 0, 8 ps uncertainty
+     - +9.1 / +6.1 / +6.0 ps
+     - met
+   * - port budgets
+     - the standard part's in ps: 850, 750, 470 ps, ring 9 ns
+     - applied at every corner
+     - met
+   * - clock slew at register pins, TT
+     - 60 ps
+     - 35.0 ps
+     - met
+   * - clock slew at every pin of the clock trees, SS, TT and FF (own check)
+     - 100 ps
+     - 126.5 ps at SS (129.4 at FF) at the clock pin of an ``ICGx1`` gate of the gain engine; three such gates are over 100 ps at every corner
+     - missed
+   * - data slew, capacitance
+     - 320 ps with a margin, Liberty capacitance
+     - 264.9 ps at SS (a placement buffer's input), 55 ps under the limit; worst pin 20.84 of 23.04 fF
+     - met
+   * - insertion delay at SS (own check)
+     - 350 ps ``clk_core``, 420 ps divided
+     - 300.0 ps (``root``), 326.7 ps (``sample_datapath``)
+     - met
+   * - skew within a domain, SS / FF (own check)
+     - 80 ps
+     - ``clk_s`` 87.2 / 52.5, ``clk_core`` 38.8 / 27.6, ``clk_q`` 62.3 / 39.2, ``ring_clk`` 21.9 / 16.7 ps
+     - missed
+   * - skew at crossings, SS / FF (own check)
+     - 80 ps
+     - 47.9 / 27.6 ps (``clk_core`` to ``clk_s``)
+     - met
+   * - throughput and latency (bench ``workload``)
+     - 2 core cycles an output, 18 sample periods
+     - 2, 14
+     - met
+   * - bench, coverage, mutants
+     - every run passes; 90% lines and branches; 85% and 70% of mutants
+     - the ``idle`` run fails on the locked bench, and coverage and mutants stop on it (listed); every run passes on the stand-in bench copy, with 99.6% lines, 98.7% branches, 30 of 30 and 20 of 20 mutants
+     - open (listed)
+   * - idle power against full load (own check)
+     - 15% of standard-cell power
+     - 8.4% (idle run of the stand-in bench copy, 2.12 of 25.24 mW)
+     - met
+   * - SLVT share (own check)
+     - 32% of cells
+     - 13.2% (LVT 19.1%, RVT 67.8%)
+     - met
+   * - scan shift through every chain (own check)
+     - no wrong bit
+     - 2,912 bits through 8 chains, 0 wrong
+     - met
+   * - four-state reset simulation (own check)
+     - no unknown control output
+     - 0 of 1,112 samples
+     - met
+   * - cells
+     - ceiling 96,000
+     - 50,643 placed at sign-off (release 1.2: 48,391); 42,704 logic cells in synthesis
+     - met
+   * - release 1.2's pins, pin order and outline (sign-off ``frozen``)
+     - unchanged
+     - 0 changes to pins, pin order or outline
+     - met
+   * - die
+     - 29,400 to 29,414 um²
+     - 202.068 x 145.530 um, 29,407 um²
+     - met
+   * - static IR drop
+     - 2% per rail, 2.26 mW per SRAM
+     - 0.47% ``VDD`` (3.32 mV), 0.43% ``VSS``
+     - met (estimate)
+   * - routing, DRC, LVS
+     - clean, M1 to M7
+     - 0 router violations, 0 of 50,854 nets open, 0 DRC violations (25,675 stock markers), LVS clean, 0 nets above M7
+     - met
+   * - equivalence, final netlist to synthesis and RTL
+     - proved
+     - 51 of 51 outputs and 6,114 of 6,114 registers proved equal to the synthesized netlist, and to the RTL
+     - met
+   * - clock-domain crossings
+     - every crossing listed, with its scheme
+     - 1,140 crossings under 8 listed entries
+     - met
+   * - floorplan check (``make grade-floorplan-check``, on the run's placed database)
+     - the floorplan targets
+     - all passed: pins on their edges (118 of 118), SRAMs north, upright and facing
+       their channels, halos, layers
+     - met
+   * - views against the block's timing
+     - 1 ps
+     - 0.11 (SS), 0.09 (TT), 0.06 (FF) ps; LEF and both SDCs pass
+     - met
+
 Not run, and estimates
 ----------------------
 
@@ -275,3 +396,10 @@ Open items
 * The worst clock-path slew is 91.2 ps of 100, at an enable gate 55 um from its driver,
   and the worst data slew 318.8 ps of 320, on a scan-enable net that keeps the wire of
   the route step.
+* The 1.2 GHz grade misses two clock targets in the project's own clock-tree check:
+  ``clk_s`` skew of 87.2 ps at SS (80 ps), and clock slew of 117.7 to 129.4 ps at the
+  clock pins of three ``ICGx1`` gates of the gain engine (100 ps), at every corner. One
+  attempt was made, with the released tree settings.
+* The grade's locked ``idle`` test fails at 833.3 ps because its STATUS reads are fixed in
+  ns (review case G3), and coverage and mutants stop on it. The four rows stand in
+  ``signoff/pending``, and ``make grade-function-idle`` stands in.

@@ -233,6 +233,18 @@ the tool's own lines are in this folder.
      - 53,686 at global route
      - closes with the released repairs; the ABC target is saturated (600 ps gave the
        same netlist); pins then fixed to release 1.1's
+   * - release run (``full_run_b84c61b.rst``, ``grade_1200.rst``)
+     - b84c61b
+     - ``make signoff`` from empty: releases 1.1 and 1.2 and the 1.2 GHz grade, all signed
+       off, own checks and views
+     - +9.5 / 0 (grade); +23.6 / 0 (1.2); +23.7 / 0 (1.1)
+     - +6.0 (grade); +6.0 (1.2); +5.5 (1.1)
+     - 0
+     - 0
+     - 50,643 (grade); 48,391 (1.2); 48,368 (1.1)
+     - SIGNOFF PASS for 1.1 and 1.2, OPEN for the grade (the listed idle test); the
+       grade's clock-tree check failed (``clk_s`` skew 87.2 ps, clock slew 129.4 ps at
+       three gates); exit status 2
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its

@@ -27,7 +27,17 @@ function and ring:
 
 The release run, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
 b84c61b with an empty build folder, built releases 1.1 and 1.2 and the grade and signed
-off all three: ⟪VERDICTS⟫
+off all three. The machine's `signoff` command gave SIGNOFF PASS for release 1.1 (28
+checks passed) and release 1.2 (29), and SIGNOFF OPEN for the grade: 25 checks passed,
+and bench, coverage, mutants and gate simulation are open, each only for the locked
+bench's `idle` test, which is listed (below). Every own check passed on releases 1.1 and
+1.2, and their views were built and read back. On the grade the project's clock-tree
+check failed: `clk_s` skew is 87.2 ps at SS against 80, and three clock gates of the
+gain engine see up to 129.4 ps of clock slew against 100. Its other own checks passed (idle power 8.4% of full load, SLVT 13.2%, scan shift of 2,912 bits, the four-state reset simulation), and its views were built and read back within 0.11 ps. The run
+therefore ended with exit status 2 (make's code for a failed recipe) at 05:35, after 4 hours 9
+minutes, and release 1.3 is not signed off. Release 1.2
+is signed off at the targets below; the grade meets every target but those two clock
+targets and the locked idle test.
 
 Release 1.2 (left) and the 1.2 GHz grade (right), routed:
 
@@ -36,18 +46,19 @@ Release 1.2 (left) and the 1.2 GHz grade (right), routed:
 The pictures show M2 (blue), M3 (red), M4 (green) and the M7 supply straps (grey): the
 six SRAMs stand in the north row with their pins facing three logic channels, and the
 south band holds the datapath. They are drawn by `scripts/layout_picture.py` from the
-release run's final GDS of each part.
+final GDS of each part: the grade's from this release run, release 1.2's from the run of
+b721525, whose layout this run repeated (its GDS differs only in the header dates).
 
 ## Targets and results
 
 Every figure comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit b721525. Release 1.1's flow steps in its build folder had been built from
-empty in the same clone by `make eco-final` at commit 2d60001, stopped once 1.1's GDS was
-written; no file that those steps read changed after, so `make signoff` found them current
-by their stamps and built the ECO's steps, both sign-offs, the checks and the views. Later
-commits add records and documents only. The record is `runs/full_run_b721525.rst`, the ECO's is
-`runs/eco_ring_reset.rst`, `runs/signoff.csv` holds both runs' sign-off figures, and
-`doc/implementation.rst` sets every target against them.
+clone of commit b84c61b with an empty build folder, one invocation. Later commits add
+records, documents, the stand-in's configuration and two make targets. The record is
+`runs/full_run_b84c61b.rst`, the ECO's is `runs/eco_ring_reset.rst`, the grade's are
+`runs/grade_first_trial.rst` and `runs/grade_1200.rst`, `runs/signoff.csv` holds the three
+sign-offs' figures, and `doc/implementation.rst` sets every target against them.
+
+### Release 1.2 at 1.0625 GHz
 
 | target | limit | release 1.2 (ECO) | release 1.1, same run | status |
 | --- | --- | --- | --- | --- |
@@ -83,13 +94,45 @@ sign-off of the same routed database (its `5_3_fillcell.odb` has the same MD5 su
 +201.4 / +222.2 ps there, on the `scan_out[6]` port path; the earlier run's report is no
 longer on the machine, so the difference was not traced. SS, which binds, agrees.
 
+### The 1.2 GHz grade (release 1.3)
+
+Limits of `signoff/kamet_ddc_1200.limits.toml`: `clk_core` at 833.3 ps, every other
+target the standard part's.
+
+| target | limit | 1.2 GHz grade | status |
+| --- | --- | --- | --- |
+| core clock, setup in `func` at SS / TT / FF | 833.3 ps period, 25 ps uncertainty (50 and 100 ps on the crossings) | +9.5 / +73.2 / +92.7 ps | met |
+| hold in `func`, SS / TT / FF | 0 | +9.1 / +6.1 / +6.0 ps | met |
+| hold in `shift`, SS / TT / FF | 0 | +9.1 / +6.1 / +6.0 ps | met |
+| throughput, latency (bench `workload`) | 2.0 core cycles an output, 18 samples | 2.0, 14 | met |
+| bench, every run | passes | 11 of 12 runs; `idle` fails, listed (see below) | open |
+| coverage, mutants | 90%; 85% all, 70% control | not drawn on the locked bench (listed); on the stand-in bench copy 99.6% lines, 98.7% branches, 30 of 30 and 20 of 20 | open |
+| placed cells | ceiling 96,000 | 50,643 | met |
+| die, pins, pin order | release 1.2's (sign-off `frozen`) | kept, 0 changes | met |
+| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 300.0 ps, 326.7 ps | met |
+| skew within a domain, SS / FF | 80 ps | `clk_s` 87.2 / 52.5 ps; `clk_q` 62.3 / 39.2, `clk_core` 38.8 / 27.6, `ring_clk` 21.9 / 16.7 ps | missed at SS (`clk_s`) |
+| skew at crossings, SS / FF | 80 ps | 47.9 / 27.6 ps | met |
+| clock slew at register pins (TT) / at every clock-tree pin | 60 / 100 ps | 35.0 ps / 126.5 ps (SS) at an `ICGx1` clock pin of the gain engine | missed at 3 gates |
+| data slew (sign-off `electrical`) | 320 ps, with a margin | 264.9 ps (SS) | met |
+| SLVT share | 32% of cells | 13.2% | met |
+| idle power against full load | 15% | 8.4% (idle run of the stand-in bench copy) | met |
+| static IR drop | 2%, 2.26 mW per SRAM | 0.47% VDD, 0.43% VSS; 47.82 mW at full load (TT) | met |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC (25,675 stock markers), LVS clean | met |
+| equivalence | proved | to the synthesized netlist and to the RTL | met |
+| scan shift, every chain | no wrong bit | 2,912 bits through 8 chains, 0 wrong | met |
+| four-state reset simulation | no unknown control output | 0 of 1,112 samples | met |
+| floorplan check | the floorplan targets | all passed (`make grade-floorplan-check` on the run's placed database) | met |
+| views against the block's timing | 1 ps | 0.11 (SS), 0.09 (TT), 0.06 (FF) ps | met |
+
 ## Closed and open
 
 RTL is frozen at commit e2b4331, and release 1.1 is built from it. The only change since
-is the ECO of release 1.2, a patch in `eco/` with a reason from review case C1. The
-outline is fixed: die 202.068 by 145.530 um (29,407 um²), core 197.748 by 141.210 um
-inside a 2.160 um margin, and the ECO's sign-off holds pins, pin order, outline and the
-placement of every released cell to 1.1's database (`[frozen]`).
+is the ECO of release 1.2, a patch in `eco/` with a reason from review case C1; the
+1.2 GHz grade builds the same patched sources and changes no RTL. The outline is fixed:
+die 202.068 by 145.530 um (29,407 um²), core 197.748 by 141.210 um inside a 2.160 um
+margin. The ECO's sign-off holds pins, pin order, outline and the placement of every
+released cell to 1.1's database, and the grade's holds pins, pin order and outline to
+release 1.2's (`[frozen]`).
 
 Closed:
 - Specification, interface, integration notes, implementation report and review table;
@@ -111,10 +154,46 @@ Closed:
   signoff`): GDS, routed netlist, LEF at the frozen die, Liberty in `func` at SS, TT and
   FF (late and early), SPEF for each corner and standalone SDCs, read back against the
   block's own timing.
-- Review cases S1 to S5 of the plan, B1 to B5 of the eight-bin change and C1 to C6 of the
-  ring reset fix (see `doc/design_review.rst`).
+- Release 1.3, the 1.2 GHz grade: its design description (generated by
+  `grade/design_grade.py`, the bench log's clock probe reads 0.834 ns), constraints at
+  833.3 ps with the crossing uncertainties of 50 and 100 ps, a design folder that
+  includes the released configuration and overrides the sources, constraints, ABC
+  target, slew margin and pins, each with its reason; release 1.1's pins, fixed; its
+  sign-off configuration with the locked limits and `[frozen]` on release 1.2's database;
+  the first trial's worst paths by class (`runs/grade_first_trial.rst`) and the closure
+  record (`runs/grade_1200.rst`); views in `build/views_1200`. CI runs the grade's lock
+  and design checks.
+- Review cases S1 to S5 of the plan, B1 to B5 of the eight-bin change, C1 to C6 of the
+  ring reset fix and G1 to G3 of the grade (see `doc/design_review.rst`).
 
-Open: nothing stands in `signoff/pending`.
+Open, as listed in `signoff/pending` (all four rows are the grade's, from one cause):
+- The locked bench's `idle` test fails at 833.3 ps. It reads STATUS a fixed 105 ring
+  periods (2.1 us) after the core reset, meant as about 1,030 samples at 1.0625 GHz; at
+  1.2 GHz that is about 1,140 samples, after STATUS.idle has risen, so none of its 12
+  reads falls between filled and idle (4 of 12 at 1.0625 GHz). The block does the same
+  thing in the same samples. The bench is locked for the grade, so the test stays, on
+  the RTL (`bench`) and on both netlists (`gatesim`). Coverage and mutants need every
+  run to pass, so they stop on it and draw nothing (`coverage`, `mutants`). The stand-in,
+  `make grade-function-idle`, runs the whole bench with only that read moved to 94 ring
+  periods, with coverage and mutants: every run passes there (4 of the 12 idle reads show
+  filled without idle, as at 1.0625 GHz), coverage reaches 99.6% of lines and 98.7% of
+  branches, and 30 of 30 and 20 of 20 mutants are caught (`signoff/kamet_ddc_1200_idle.toml`,
+  run on commit ac1d7cf). The grade's idle-power check takes its
+  activity from that copy's idle run. Review case G3.
+
+Open, found by the project's own clock-tree check on the grade (not sign-off checks, so
+not in `signoff/pending`):
+- `clk_s` skew is 87.2 ps at SS against 80 ps (52.5 ps at FF): the sample datapath
+  branch spans 239.5 to 326.7 ps of insertion, from `u_adder_tree.captured[58]` to
+  `g_lane[2].u_bank.window_odd[54]`. The released tree settings were not retuned for the
+  grade; one attempt was made.
+- Clock slew at the clock pins of three `ICGx1` gates of the gain engine (`_82586_`,
+  `_82587_`, `_82591_`) is 117.7 to 129.4 ps at every corner against 100 ps. Setup and
+  hold met with it in sign-off, whose own clock-slew check (60 ps at register pins, TT)
+  passed. The fix, a scripted clock-net repair on the routed database, was not made in
+  this session.
+- The release run therefore did not end with exit status 0, and release 1.3 is not
+  signed off.
 - The hold margin before routing stays 5 ps. A trial with no margin needed 137 fewer hold
   buffers, but the ECO step's router then stopped on a pin that had lost its access point
   (DRT-1231, `runs/trial_hold_margin.rst`), and the ECO step has no recovery for that.
@@ -143,6 +222,12 @@ Known weaknesses:
 - The worst data slew is 318.8 ps of 320 at FF, on a released scan-enable net of 75 pins
   that the ECO leaves alone. The released ECO step repairs slew to the limit, not to the
   flow's 15% margin; the ECO's own nets are checked against the margin.
+- The grade's own weaknesses: its stand-in for the idle test is a copy of the locked bench
+  with one wait changed; its flow leaves the `scan_en` paths into `ring_clk` untimed
+  (flow only, sign-off times them in `shift`); the bench's clock runs at 834 ps against
+  833.3 ps in the constraints (0.08%); its pins are fixed from release 1.1's pin step
+  output, generated once and committed, so a change to release 1.1's pins would not
+  reach it without `make grade-pins`.
 - The kit has no antenna rules and its cells no antenna figures, so the LEF carries none.
   The Liberty models time the sample ports against `clk_core`, so the chip must state
   the two-cycle sampling as a multicycle.
@@ -155,8 +240,13 @@ OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the model's check of the bench cases, then lock, design, bench, coverage and mutants on the RTL, beside the flow through placement, `signoff run --early` on the placed database in both modes, the floorplan check, and lock, design and bench on the ECO's patched sources |
-| `make signoff` | release 1.1 from a clean checkout to GDS with its sign-off, own checks and views, beside it the ECO of release 1.2 to GDS, then the ECO's sign-off, own checks, slew check and views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make ci` | the test command: the model's check of the bench cases, then lock, design, bench, coverage and mutants on the RTL, beside the flow through placement, `signoff run --early` on the placed database in both modes, the floorplan check, lock, design and bench on the ECO's patched sources, and lock and design of the grade |
+| `make signoff` | releases 1.1 and 1.2 and the 1.2 GHz grade from a clean checkout: release 1.1's flow and the grade's side by side to GDS, release 1.1's sign-off, own checks and views beside the ECO of release 1.2 to GDS, then the sign-offs, own checks and views of release 1.2 (with the slew check of its changed nets) and of the grade (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make grade-final` | the 1.2 GHz grade to GDS in `build/flow_1200` (7 threads on `GRADE_CPUS`, cores 0 to 6) |
+| `make grade-signoff` | the grade's sign-off, own checks and views in `build/views_1200` (and release 1.2 first, which its `[frozen]` section reads) |
+| `make grade-function-idle` | the stand-in for the locked `idle` test at 833.3 ps: bench, coverage and mutants on a bench copy whose STATUS read is moved |
+| `make grade-paths` | worst setup paths of the grade by class at SS (`PATHS_STAGE=3_place` or `6_final`) |
+| `make grade-status`, `make grade-floorplan-check`, `make grade-design` | the grade's steps as current or stale; its floorplan check; its lock and design description (part of `make ci`) |
 | `make eco-final` | the ECO of release 1.2 to GDS in `build/flow/results/asap7/kamet_ddc/eco` (and release 1.1 first) |
 | `make eco-bench` | the bench on the patched sources (part of `make ci`) |
 | `make eco-bench-released` | the ECO's tests on the released RTL, which they fail |
@@ -177,4 +267,5 @@ OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 - `doc/implementation.rst`: what was run for this release and every target against it
 - `doc/design_review.rst`: faults found in the plan and their fixes
 - `eco/`: the patches, the list of changed registers and the scripts of the release 1.2 ECO
+- `grade/`, `flow/kamet_ddc_1200/`, `constraints/kamet_ddc_1200_*.sdc`: the 1.2 GHz grade's make targets, design folder and constraints
 - `runs/`: run records and the run table
