@@ -188,8 +188,10 @@ not in `signoff/pending`):
   `g_lane[2].u_bank.window_odd[54]`. The released tree settings were not retuned for the
   grade; one attempt was made.
 - Clock slew at the clock pins of three `ICGx1` gates of the gain engine (`_82586_`,
-  `_82587_`, `_82591_`) is 117.7 to 129.4 ps at every corner against 100 ps. Setup and
-  hold met with it in sign-off, whose own clock-slew check (60 ps at register pins, TT)
+  `_82587_`, `_82591_`) is 117.7 to 129.4 ps at every corner against 100 ps. They hang,
+  with five other gates of the gain engine, on one net, `gate_far_0_net`, driven by the
+  `BUFx16f` that the clock script puts beside far clock pins of `clk_q`. Setup and hold
+  met with it in sign-off, whose own clock-slew check (60 ps at register pins, TT)
   passed. The fix, a scripted clock-net repair on the routed database, was not made in
   this session.
 - The release run therefore did not end with exit status 0, and release 1.3 is not
