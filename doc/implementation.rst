@@ -59,7 +59,8 @@ patched sources, and lock and design of the grade. It passed with an empty ``HOM
 commit 29416aa in 41 minutes at low priority beside the release run. That commit adds to
 the release run's b84c61b only documents, the stand-in configuration of the grade's idle
 test and its make target; later commits add a make target (the grade's floorplan check)
-and documents.
+and documents. It passed again on commit 5924180, which holds this report's figures, in
+21 minutes on an idle machine.
 
 .. list-table:: Tools
    :header-rows: 1
