@@ -29,7 +29,7 @@ MAKEOVERRIDES := $(filter-out GRADE_%,$(MAKEOVERRIDES))
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_BLOCK=$(GRADE) FLOW_WORK=$(GRADE_WORK) \
   FLOW_THREADS=$(GRADE_THREADS) FLOW_CPUS=$(GRADE_CPUS) 'synth_inputs=$(GRADE_SYNTH_INPUTS)'
 
-.PHONY: grade-sources grade-place grade-final grade-status grade-report grade-bench grade-paths grade-paths-run grade-signoff grade-function-idle grade-grt grade-design grade-idle-sources grade-pins grade-floorplan-check
+.PHONY: grade-sources grade-place grade-final grade-status grade-bench grade-paths grade-paths-run grade-signoff grade-function-idle grade-grt grade-design grade-idle-sources grade-pins grade-floorplan-check
 
 # Release 1.2's patched copy of the sources, and its design description with clk_core at
 # the grade's period
@@ -45,10 +45,6 @@ grade-final: grade-sources
 
 grade-status: grade-sources
 	@$(GRADE_FLOW) flow-status
-
-# Worst setup paths of the placed grade by class at the slow corner (runs/ records)
-grade-report:
-	$(GRADE_FLOW) flow-report
 
 # The grade's lock and design description, for CI
 grade-design: grade-sources
