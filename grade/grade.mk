@@ -11,7 +11,7 @@ GRADE_SOURCES := $(BUILD)/grade/src
 GRADE_DESIGN := $(BUILD)/grade/design.json
 GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_WORK ?= $(FLOW_ROOT)/$(BUILD)/flow_1200
-GRADE_RESULTS = $(GRADE_WORK)/results/asap7/$(GRADE)/base
+GRADE_RESULTS = $(GRADE_WORK)/results/asap7/$(GRADE)/clock
 
 # The grade runs at its own pinned thread count, so that it can build beside release 1.1
 # (8 threads on FLOW_CPUS, 7 to 14) on the other cores and still repeat exactly.
@@ -29,7 +29,7 @@ MAKEOVERRIDES := $(filter-out GRADE_%,$(MAKEOVERRIDES))
 GRADE_FLOW = $(MAKE) --no-print-directory FLOW_BLOCK=$(GRADE) FLOW_WORK=$(GRADE_WORK) \
   FLOW_THREADS=$(GRADE_THREADS) FLOW_CPUS=$(GRADE_CPUS) 'synth_inputs=$(GRADE_SYNTH_INPUTS)'
 
-.PHONY: grade-sources grade-place grade-final grade-status grade-bench grade-paths grade-paths-run grade-signoff grade-function-idle grade-grt grade-design grade-idle-sources grade-pins grade-floorplan-check
+.PHONY: grade-sources grade-place grade-final grade-clock grade-clock-run grade-clock-edit-run grade-clock-route-run grade-clock-repair-run grade-clock-status-run grade-status grade-bench grade-paths grade-paths-run grade-signoff grade-function-idle grade-grt grade-design grade-idle-sources grade-pins grade-floorplan-check
 
 # Release 1.2's patched copy of the sources, and its design description with clk_core at
 # the grade's period
@@ -45,6 +45,71 @@ grade-final: grade-sources
 
 grade-status: grade-sources
 	@$(GRADE_FLOW) flow-status
+	@$(GRADE_FLOW) grade-clock-status-run
+
+# Clock-net ECO on the grade's routed database (grade/clock_eco.tcl), in the flow variant
+# "clock" of the grade's build folder: the script's edits, the released ECO script's route
+# pass for the changed nets, its timing repair (hold at the fast corner, then setup at the
+# slow one, as the flow's eco step), and the final database and GDS. Its steps are stamped
+# as the flow's; they run in the grade's flow (GRADE_FLOW), never on their own.
+grade-clock: grade-sources
+	$(GRADE_FLOW) grade-clock-run
+
+CLOCK_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_BLOCK)/clock
+CLOCK_ORFS = $(ORFS) FLOW_VARIANT=clock
+CLOCK_ECO_RUN = $(CLOCK_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/$(BLOCK_DIR)/eco.tcl run
+CLOCK_STEPS = clock_edit clock_route clock_repair clock_final
+clock_stamp = python3 $(FLOW_ROOT)/flow/stamp.py $(1) $(2) --root $(FLOW_ROOT) --results $(CLOCK_RESULTS) \
+  --stamps $(FLOW_STAMPS) $(STAMP_COMMON) --setting 'run=$(call stamp_run,$(2))' \
+  $(foreach item,$($(2)_inputs),--input '$(item)') $($(2)_settings) \
+  $(foreach item,$($(2)_reads),--reads $(item)) $(foreach item,$($(2)_writes),--writes $(item))
+clock_run_step = $(if $(filter $(GRADE),$(FLOW_BLOCK)),,$(error the clock ECO runs in the grade's flow: make grade-clock)) \
+  $(call clock_stamp,check,$(1)); status=$$?; \
+  if [ $$status -eq 1 ]; then $($(1)_run) && $(call clock_stamp,commit,$(1)); else exit $$status; fi
+
+grade-clock-status-run:
+	@after=""; $(foreach step,$(CLOCK_STEPS),$(call clock_stamp,check,$(step)) $$after; status=$$?; \
+	  if [ $$status -eq 1 ]; then after="--after $(step)"; elif [ $$status -ne 0 ]; then exit $$status; fi;) true
+
+clock_edit_inputs = grade/clock_eco.tcl flow/lib/*.tcl constraints/$(FLOW_BLOCK)_func.sdc $(SDC_HELPERS) \
+  $(FLOW_RESULTS)/5_route.odb
+clock_edit_settings = $(STAMP_THREADS)
+clock_edit_writes = 5_5_clock.odb
+clock_edit_run = rm -f $(CLOCK_RESULTS)/5_5_clock.odb && mkdir -p $(CLOCK_RESULTS) && \
+  $(CLOCK_ORFS) CORNERS=slow CLOCK_ECO_INPUT=$(FLOW_RESULTS)/5_route.odb CLOCK_ECO_OUTPUT=5_5_clock \
+    RUN_SCRIPT=$(FLOW_ROOT)/grade/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock run
+grade-clock-edit-run: final
+	@$(call clock_run_step,clock_edit)
+
+clock_route_inputs = $(BLOCK_DIR)/eco.tcl flow/lib/*.tcl
+clock_route_settings = $(STAMP_THREADS)
+clock_route_reads = 5_5_clock.odb
+clock_route_writes = 5_5_clock_routed.odb
+clock_route_run = $(CLOCK_ECO_RUN) CORNERS=fast ECO_MODE=hold ECO_PASS=route ECO_PASS_INPUT=5_5_clock \
+  ECO_PASS_OUTPUT=5_5_clock_routed RUN_LOG_NAME_STEM=5_5_clock_routed
+grade-clock-route-run: grade-clock-edit-run
+	@$(call clock_run_step,clock_route)
+
+clock_repair_inputs = $(BLOCK_DIR)/eco.tcl flow/lib/*.tcl constraints/*.sdc $(SDC_HELPERS) $(FLOW_RESULTS)/5_route.sdc
+clock_repair_settings = $(STAMP_THREADS)
+clock_repair_reads = 5_5_clock_routed.odb
+clock_repair_writes = 5_6_clock_hold.odb 5_6_clock.odb 5_route.odb 5_route.sdc
+clock_repair_run = rm -f $(addprefix $(CLOCK_RESULTS)/,$(clock_repair_writes)) && \
+  $(CLOCK_ECO_RUN) CORNERS=fast ECO_MODE=hold ECO_INPUT=5_5_clock_routed ECO_OUTPUT=5_6_clock_hold \
+    RUN_LOG_NAME_STEM=5_6_clock_hold && \
+  $(CLOCK_ECO_RUN) CORNERS=slow ECO_MODE=setup ECO_INPUT=5_6_clock_hold ECO_OUTPUT=5_6_clock \
+    RUN_LOG_NAME_STEM=5_6_clock && \
+  cp $(CLOCK_RESULTS)/5_6_clock.odb $(CLOCK_RESULTS)/5_route.odb && \
+  cp $(FLOW_RESULTS)/5_route.sdc $(CLOCK_RESULTS)/5_route.sdc
+grade-clock-repair-run: grade-clock-route-run
+	@$(call clock_run_step,clock_repair)
+
+clock_final_settings = --tool klayout
+clock_final_reads = 5_route.odb 5_route.sdc
+clock_final_writes = 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
+clock_final_run = $(CLOCK_ORFS) CORNERS=slow do-finish do-gds
+grade-clock-run: grade-clock-repair-run
+	@$(call clock_run_step,clock_final)
 
 # The grade's lock and design description, for CI
 grade-design: grade-sources
@@ -73,7 +138,7 @@ GRADE_CHECKS = CHECKS_RUN=$(SIGNOFF_OUT)/grade CHECKS_BUILD=$(BUILD)/checks_1200
 
 GRADE_VIEWS = VIEWS=$(BUILD)/views_1200 VIEWS_RUN=$(SIGNOFF_OUT)/grade VIEWS_RESULTS=$(GRADE_RESULTS) \
   VIEWS_SDC_PREFIX=constraints/$(GRADE) VIEWS_CORE_PERIOD=833.3
-grade-signoff: grade-final eco-final grade-idle-sources
+grade-signoff: grade-clock eco-final grade-idle-sources
 	status=0; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/grade -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks $(GRADE_CHECKS) || status=1; \

@@ -11,14 +11,15 @@ grade_design = "build/grade/design.json"
 power_run = "workload"
 power_from = "load_from_ns"
 power_to = "load_to_ns"
-# the database that layout and logic checks read: 6_final, or 3_place for an early look
-stage = "6_final"
+# the database that layout and logic checks read: the clock ECO's 6_final (grade/grade.mk,
+# make grade-clock), or the flow's base/3_place for an early look
+stage = "clock/6_final"
 
 # the grade's netlist and database
 [files]
 synth = "build/flow_1200/results/asap7/kamet_ddc_1200/base/1_2_yosys.v"
-odb = "build/flow_1200/results/asap7/kamet_ddc_1200/base/$stage.odb"
-gds = "build/flow_1200/results/asap7/kamet_ddc_1200/base/6_final.gds"
+odb = "build/flow_1200/results/asap7/kamet_ddc_1200/$stage.odb"
+gds = "build/flow_1200/results/asap7/kamet_ddc_1200/clock/6_final.gds"
 
 # own simulation model, which also checks the history banks' access schedule (Specification, History)
 [[macro]]
