@@ -329,8 +329,9 @@ Speed grade at 1.2 GHz
 
 The plan's section on the 1.2 GHz grade and its locked limits were reviewed by a
 reviewer who had no part in them, hunting faults against the budgets, which gave cases G1
-and G2. The first trial of the grade gave case G3. The grade changes no RTL, so no
-review of a patch was needed.
+and G2. The first trial of the grade gave case G3, and the project's clock-tree check in
+the grade's first release run case G4. The grade changes no RTL, so no review of a patch
+was needed.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +379,16 @@ review of a patch was needed.
        takes its activity from the copy's idle run.
      - ``make grade-function-idle``: the bench (4 of 12 reads show filled without idle,
        as at 1.0625 GHz), coverage and mutants on the copy at 833.3 ps
+   * - G4
+     - The plan builds the grade's clock tree with the released settings. At the grade's
+       placement they left ``clk_s`` at 87.2 ps of skew at SS, from one register two
+       levels above the leaves and one behind a far-pin buffer, and three clock gates of
+       the gain engine at up to 129 ps of clock slew, on one buffer that drove eight
+       gates up to 124 um off. Sign-off's own clock checks passed with both.
+     - moderate
+     - A clock-net ECO on the routed database (``grade/clock_eco.tcl``, ``make
+       grade-clock``) moves over-slew clock pins to a copy of their buffer and outlying
+       registers to another net of their own tree, then the released ECO routes the
+       changed nets and repairs hold and setup (specification, Speed grade at 1.2 GHz).
+     - the project's clock-tree check at SS, TT and FF in both modes: ``clk_s`` skew
+       44.6 ps, worst clock slew 89.8 ps, in the release run of 2d891f8

@@ -10,7 +10,7 @@ the tool output and the history of earlier runs.
 What was run
 ------------
 
-The figures are those of the release run of commit b84c61b, which built and signed off
+The figures are those of the release run of commit 2d891f8, which built and signed off
 release 1.1, its ECO release 1.2, and the 1.2 GHz grade (release 1.3). A clone with an
 empty build folder ran, once, from start to end:
 
@@ -32,15 +32,19 @@ finish writes the GDS. Then it runs ``signoff run signoff/kamet_ddc_eco.toml --r
 the same own checks on the ECO's layout, a slew check of the nets that the ECO changed,
 and the ECO's views with their check. The grade (``grade/grade.mk``) runs the released
 flow's steps on its own design folder, ``flow/kamet_ddc_1200``, with release 1.2's
-patched sources and its own constraints, then ``signoff run signoff/kamet_ddc_1200.toml
---record``, the own checks and its views with their check, once release 1.2's database
-stands (its ``[frozen]`` section reads it). It started at 01:26 and ended with exit status 2 (make's code for a failed recipe) at 05:35: SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29),
-SIGNOFF OPEN for the grade (25 passed; bench, coverage, mutants and gate simulation open,
-each only for the locked ``idle`` test, which ``signoff/pending`` lists). Every own check
-and both views checks passed on releases 1.1 and 1.2. On the grade the clock-tree check
-failed (``clk_s`` skew, and clock slew at three clock gates), its other own checks passed (idle power 8.4% of full load, SLVT 13.2%, scan shift of 2,912 bits, the four-state reset simulation), and its views were built and read back within 0.11 ps. The run record "Release run of
-b84c61b" has the steps and their times, "ECO of release 1.2" the ECO's changes and
-"1.2 GHz grade: closure" the grade's stages and paths.
+patched sources and its own constraints, then its clock ECO on the routed database
+(``make grade-clock``: ``grade/clock_eco.tcl`` edits clock nets and buffers, the
+released ECO script routes the changed nets and repairs hold and setup, and the flow's
+finish writes the GDS), then ``signoff run signoff/kamet_ddc_1200.toml --record``, the
+own checks and its views with their check, once release 1.2's database stands (its
+``[frozen]`` section reads it). It started at 07:12 and ended with exit status 0 at
+09:10: SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29), SIGNOFF
+OPEN for the grade (25 passed; bench, coverage, mutants and gate simulation open, each
+only for the locked ``idle`` test, which ``signoff/pending`` lists). Every own check
+and every views check passed on all three parts. The run record "Release run of
+2d891f8" has the steps and their times, "ECO of release 1.2" the ECO's changes,
+"1.2 GHz grade: closure" the grade's stages and paths, and "1.2 GHz grade: clock ECO"
+the clock stage's edits and figures before and after.
 
 The ECO step of the flow works on the routed block. It repairs hold at FF in both modes
 to a 6 ps margin, and setup, slew and capacitance at SS, timing each with parasitics that
@@ -56,11 +60,8 @@ CI runs ``.ci/run`` on every landing. It checks that the tools are installed and
 and mutants on the RTL, beside the flow through placement, ``signoff run --early`` on the
 placed database in both modes, the floorplan check, lock, design and bench on the ECO's
 patched sources, and lock and design of the grade. It passed with an empty ``HOME`` on
-commit 29416aa in 41 minutes at low priority beside the release run. That commit adds to
-the release run's b84c61b only documents, the stand-in configuration of the grade's idle
-test and its make target; later commits add a make target (the grade's floorplan check)
-and documents. It passed again on commit 5924180, which holds this report's figures, in
-21 minutes on an idle machine.
+commit 2d891f8 in 18 minutes at nice 10 beside the release run of the same commit.
+Later commits add records and documents only.
 
 .. list-table:: Tools
    :header-rows: 1
@@ -235,7 +236,7 @@ figure follows in parentheses.
 The 1.2 GHz grade
 -----------------
 
-.. list-table:: Targets of the 1.2 GHz grade in the release run of commit b84c61b
+.. list-table:: Targets of the 1.2 GHz grade in the release run of commit 2d891f8
    :header-rows: 1
    :widths: 30 22 34 14
 
@@ -245,7 +246,7 @@ The 1.2 GHz grade
      - status
    * - setup in ``func``, SS / TT / FF
      - 0 at 833.3 ps, 3% uncertainty, 50 and 100 ps on the crossings
-     - +9.5 / +73.2 / +92.7 ps
+     - +9.1 / +94.3 / +113.1 ps
      - met
    * - hold in ``func``, SS / TT / FF
      - 0, 8 ps uncertainty
@@ -269,23 +270,23 @@ The 1.2 GHz grade
      - met
    * - clock slew at every pin of the clock trees, SS, TT and FF (own check)
      - 100 ps
-     - 126.5 ps at SS (129.4 at FF) at the clock pin of an ``ICGx1`` gate of the gain engine; three such gates are over 100 ps at every corner
-     - missed
+     - 89.8 ps at SS (86.6 at TT, 87.8 at FF), at a leaf buffer of the ``clk_s`` datapath tree; 0 pins over at any corner or mode. Before the clock ECO, 126.5 ps at SS at an ``ICGx1`` gate of the gain engine
+     - met
    * - data slew, capacitance
      - 320 ps with a margin, Liberty capacitance
      - 264.9 ps at SS (a placement buffer's input), 55 ps under the limit; worst pin 20.84 of 23.04 fF
      - met
    * - insertion delay at SS (own check)
      - 350 ps ``clk_core``, 420 ps divided
-     - 300.0 ps (``root``), 326.7 ps (``sample_datapath``)
+     - 300.0 ps (``root``), 300.1 ps (``sample_datapath``)
      - met
    * - skew within a domain, SS / FF (own check)
      - 80 ps
-     - ``clk_s`` 87.2 / 52.5, ``clk_core`` 38.8 / 27.6, ``clk_q`` 62.3 / 39.2, ``ring_clk`` 21.9 / 16.7 ps
-     - missed
+     - ``clk_s`` 44.6 / 35.3, ``clk_core`` 38.8 / 27.6, ``clk_q`` 60.6 / 44.1, ``ring_clk`` 21.9 / 16.7 ps (``clk_s`` 87.2 at SS before the clock ECO)
+     - met
    * - skew at crossings, SS / FF (own check)
      - 80 ps
-     - 47.9 / 27.6 ps (``clk_core`` to ``clk_s``)
+     - 33.8 / 26.6 ps (``clk_core`` to ``clk_q`` at SS, ``clk_core`` to ``clk_s`` at FF)
      - met
    * - throughput and latency (bench ``workload``)
      - 2 core cycles an output, 18 sample periods
@@ -297,11 +298,11 @@ The 1.2 GHz grade
      - open (listed)
    * - idle power against full load (own check)
      - 15% of standard-cell power
-     - 8.4% (idle run of the stand-in bench copy, 2.12 of 25.24 mW)
+     - 8.4% (idle run of the stand-in bench copy, 2.13 of 25.25 mW)
      - met
    * - SLVT share (own check)
      - 32% of cells
-     - 13.2% (LVT 19.1%, RVT 67.8%)
+     - 13.1% (LVT 19.0%, RVT 67.9%)
      - met
    * - scan shift through every chain (own check)
      - no wrong bit
@@ -313,7 +314,7 @@ The 1.2 GHz grade
      - met
    * - cells
      - ceiling 96,000
-     - 50,643 placed at sign-off (release 1.2: 48,391); 42,704 logic cells in synthesis
+     - 50,825 placed at sign-off (release 1.2: 48,391); 42,704 logic cells in synthesis
      - met
    * - release 1.2's pins, pin order and outline (sign-off ``frozen``)
      - unchanged
@@ -329,7 +330,7 @@ The 1.2 GHz grade
      - met (estimate)
    * - routing, DRC, LVS
      - clean, M1 to M7
-     - 0 router violations, 0 of 50,854 nets open, 0 DRC violations (25,675 stock markers), LVS clean, 0 nets above M7
+     - 0 router violations, 0 of 51,036 nets open, 0 DRC violations (25,678 stock markers), LVS clean, 0 nets above M7
      - met
    * - equivalence, final netlist to synthesis and RTL
      - proved
@@ -397,10 +398,12 @@ Open items
 * The worst clock-path slew is 91.2 ps of 100, at an enable gate 55 um from its driver,
   and the worst data slew 318.8 ps of 320, on a scan-enable net that keeps the wire of
   the route step.
-* The 1.2 GHz grade misses two clock targets in the project's own clock-tree check:
-  ``clk_s`` skew of 87.2 ps at SS (80 ps), and clock slew of 117.7 to 129.4 ps at the
-  clock pins of three ``ICGx1`` gates of the gain engine (100 ps), at every corner. One
-  attempt was made, with the released tree settings.
+* The 1.2 GHz grade's clock tree is built with the released tree settings and mended by a
+  clock-net ECO on the routed database (run record "1.2 GHz grade: clock ECO"); the
+  settings were not retuned for the grade. The ECO's rules leave an SRAM clock pin, or a
+  pin on a net without a buffer driver, as it is, and the clock-tree check would then
+  fail. Its slew copy made four gates of the gain engine switch 14 to 17 ps earlier at
+  FF, and the released hold ECO changed 182 cells behind them.
 * The grade's locked ``idle`` test fails at 833.3 ps because its STATUS reads are fixed in
   ns (review case G3), and coverage and mutants stop on it. The four rows stand in
   ``signoff/pending``, and ``make grade-function-idle`` stands in.

@@ -490,7 +490,8 @@ What stays the same:
 * The LEF: the same die, the same pins in the same places on the same layers (sign-off
   holds the part's pins, pin order and outline to release 1.2's database), the same M7
   supply straps and the same obstruction of M1 to M7. In the release run of commit
-  b84c61b the part's LEF came out byte for byte the same as release 1.1's.
+  2d891f8 the part's LEF came out byte for byte the same as release 1.1's and release
+  1.2's.
 * The function at every port, cycle for cycle, with the latency of 14 sample periods,
   the register map and the register ring (interface document), and the bring-up, reset
   and ``div_sync`` rules above. ``ring_clk`` and ``scan_clk`` keep their periods.
@@ -510,38 +511,38 @@ What differs for the chip:
   checked as above, and hold the part's own arcs.
 * Power, IR drop, clock insertion and the hold margins, given below from the release run.
 
-.. list-table:: Figures of the 1.2 GHz part that differ, release run of commit b84c61b
+.. list-table:: Figures of the 1.2 GHz part that differ, release run of commit 2d891f8
    :header-rows: 1
 
    * - figure
      - 1.2 GHz part
      - release 1.2
    * - power at full load, TT
-     - 47.82 mW, of which the SRAMs 22.58 mW (estimate)
+     - 47.83 mW, of which the SRAMs 22.58 mW (estimate)
      - 41.77 mW, of which the SRAMs 20.07 mW
    * - static IR drop, ``VDD`` / ``VSS``, at 2.26 mW per SRAM
      - 0.47% (3.32 mV) / 0.43%
      - 0.40% / 0.38%, at 2.0 mW per SRAM
    * - insertion delay at SS, mean of ``root`` / ``core_datapath`` / ``sample_ports`` /
        ``sample_datapath`` / ``quarter`` / ``ring``
-     - 290.1 / 284.8 / 284.0 / 284.0 / 280.9 / 268.0 ps
+     - 290.1 / 284.8 / 284.0 / 283.6 / 272.0 / 268.0 ps
      - 249.9 / 243.2 / 247.0 / 254.2 / 250.7 / 246.9 ps (release 1.1)
    * - hold inside the block, FF, both modes
      - +6.0 ps
      - +6.0 ps
    * - setup at SS, ``func``
-     - +9.5 ps
+     - +9.1 ps
      - +23.6 ps
    * - placed cells
-     - 50,643
+     - 50,825
      - 48,391
 
 The clock tree is built to the same targets as the standard part's, and the port budgets
 count from the mean arrival at each corner, so the chip balances each copy's clock pin
 as above, with the part's own insertion delays. The Liberty models carry them.
 
-Two clock targets of the specification are not met by this part (implementation report,
-The 1.2 GHz grade): ``clk_s`` skew is 87.2 ps at SS against 80 ps, and three ``ICGx1``
-clock gates of the gain engine see 118 to 129 ps of transition at their clock pins
-against 100 ps. Both lie inside the block and are covered by its own sign-off timing,
-which met setup and hold with them; they are listed as open.
+The part meets the specification's clock targets (implementation report, The 1.2 GHz
+grade): skew within each domain is at most 60.6 ps at SS (``clk_q``), and the worst
+clock-path transition is 89.8 ps against 100 ps. Its tree carries one buffer and two
+register moves that a clock-net ECO made on the routed database; they are in its
+netlist and SPEF like any other clock cell.

@@ -465,6 +465,16 @@ release 1.2's with ``clk_core`` at 0.8333 ns and nothing else changed but file p
 bench's clock generator works in whole ps, so its period is 834 ps, within 0.1% of the
 constraints'.
 
+The grade's clock tree is built with the standard part's settings at the grade's own
+placement, and a clock-net ECO on the routed database then holds it to the skew and slew
+targets with 10% of each in hand. A clock pin over 90 ps of slew on a net that a buffer
+drives moves to a copy of that buffer placed beside it on the same input net. In a domain
+over 70 ps of skew, a register that more than 10 ps parts from the rest of its domain (at
+most 1% of the domain at each end) moves to the nearest net of its own tree, within
+30 um, whose registers lie inside the rest. The ECO changes clock nets and buffers only;
+the enables and the logic stay, and the hold and setup repairs that follow are the
+standard part's ECO step.
+
 Floorplan
 ---------
 

@@ -245,6 +245,28 @@ the tool's own lines are in this folder.
      - SIGNOFF PASS for 1.1 and 1.2, OPEN for the grade (the listed idle test); the
        grade's clock-tree check failed (``clk_s`` skew 87.2 ps, clock slew 129.4 ps at
        three gates); exit status 2
+   * - 1.2 GHz grade, clock ECO (``grade_clock_eco.rst``)
+     - 2d891f8, in its release run
+     - clock-net edit on the grade's routed block (1 buffer copy, 2 registers moved, 1
+       buffer removed), route of the 7 changed nets, released hold and setup ECO, GDS
+     - +9.1 / 0 (sign-off)
+     - −11.0 (``func``) after the edit; the ECO repaired to +6.0 with 182 cells
+     - 0
+     - 0
+     - 50,825
+     - ``clk_s`` skew 87.2 to 44.6 ps, worst clock-tree slew 126.5 to 89.8 ps; the
+       grade's clock-tree check passed
+   * - release run (``full_run_2d891f8.rst``)
+     - 2d891f8
+     - ``make signoff`` from empty: releases 1.1 and 1.2 and the 1.2 GHz grade with its
+       clock ECO, all signed off, own checks and views
+     - +9.1 / 0 (grade); +23.6 / 0 (1.2); +23.7 / 0 (1.1)
+     - +6.0 (grade); +6.0 (1.2); +5.5 (1.1)
+     - 0
+     - 0
+     - 50,825 (grade); 48,391 (1.2); 48,368 (1.1)
+     - SIGNOFF PASS for 1.1 and 1.2, OPEN for the grade (the listed idle test only);
+       every own check and views check passed on all three; exit status 0
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its

@@ -22,19 +22,19 @@ kamet_ddc_1200,bench_core_cycles_per_output,2
 kamet_ddc_1200,bench_latency_samples,14
 kamet_ddc_1200,bench_load_from_ns,42165.4
 kamet_ddc_1200,bench_load_to_ns,47167.7
-kamet_ddc_1200,cell_area_um2,6838.97
+kamet_ddc_1200,cell_area_um2,6852.38
 kamet_ddc_1200,core_area_um2,27924
 kamet_ddc_1200,die_area_um2,29407
 kamet_ddc_1200,excepted_endpoints,1964
 kamet_ddc_1200,exceptions,11
-kamet_ddc_1200,hold_slack_ns,0.006017
+kamet_ddc_1200,hold_slack_ns,0.006012
 kamet_ddc_1200,max_delays_ns,0.8333
 kamet_ddc_1200,period_ns,0.8333
-kamet_ddc_1200,power_mw,47.8245
-kamet_ddc_1200,setup_slack_ns,0.009535
+kamet_ddc_1200,power_mw,47.8262
+kamet_ddc_1200,setup_slack_ns,0.009078
 kamet_ddc_1200,synth_cells,45305
 kamet_ddc_1200,timed_endpoints,26128
-kamet_ddc_1200,wire_length_um,228989
+kamet_ddc_1200,wire_length_um,229102
 kamet_ddc_eco,bench_core_cycles_per_output,2
 kamet_ddc_eco,bench_idle_from_ns,51192
 kamet_ddc_eco,bench_idle_to_ns,164232

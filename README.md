@@ -23,21 +23,21 @@ function and ring:
 - **Release 1.3, the 1.2 GHz grade** (600 MS/s): release 1.2's sources implemented anew
   with `clk_core` at 833.3 ps, in release 1.2's outline with its pins, pin order and
   edges (`flow/kamet_ddc_1200`, `constraints/kamet_ddc_1200_*.sdc`, `grade/`,
-  `signoff/kamet_ddc_1200.toml`). No RTL changed: the released repairs closed timing.
+  `signoff/kamet_ddc_1200.toml`). No RTL changed: the released repairs closed timing,
+  and a clock-net ECO on the routed database (`grade/clock_eco.tcl`) brings the clock
+  tree within its skew and slew targets.
 
 The release run, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-b84c61b with an empty build folder, built releases 1.1 and 1.2 and the grade and signed
-off all three. The machine's `signoff` command gave SIGNOFF PASS for release 1.1 (28
-checks passed) and release 1.2 (29), and SIGNOFF OPEN for the grade: 25 checks passed,
-and bench, coverage, mutants and gate simulation are open, each only for the locked
-bench's `idle` test, which is listed (below). Every own check passed on releases 1.1 and
-1.2, and their views were built and read back. On the grade the project's clock-tree
-check failed: `clk_s` skew is 87.2 ps at SS against 80, and three clock gates of the
-gain engine see up to 129.4 ps of clock slew against 100. Its other own checks passed (idle power 8.4% of full load, SLVT 13.2%, scan shift of 2,912 bits, the four-state reset simulation), and its views were built and read back within 0.11 ps. The run
-therefore ended with exit status 2 (make's code for a failed recipe) at 05:35, after 4 hours 9
-minutes, and release 1.3 is not signed off. Release 1.2
-is signed off at the targets below; the grade meets every target but those two clock
-targets and the locked idle test.
+2d891f8 with an empty build folder, built releases 1.1 and 1.2 and the grade and signed
+off all three in 1 hour 59 minutes, with exit status 0. The machine's `signoff` command
+gave SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29), and SIGNOFF
+OPEN for the grade: 25 checks passed, and bench, coverage, mutants and gate simulation
+are open, each only for the locked bench's `idle` test, which is listed (below). Every
+own check passed on all three parts (clock tree at every corner and mode, idle power,
+SLVT share, scan shift, the four-state reset simulation), and their views were built and
+read back within 0.14 ps. Release 1.2 is signed off at the targets below. The grade meets
+every target below; it is not signed off by the `signoff` command, whose verdict stays
+OPEN while the locked idle test fails at its clock.
 
 Release 1.2 (left) and the 1.2 GHz grade (right), routed:
 
@@ -47,15 +47,15 @@ The pictures show M2 (blue), M3 (red), M4 (green) and the M7 supply straps (grey
 six SRAMs stand in the north row with their pins facing three logic channels, and the
 south band holds the datapath. They are drawn by `scripts/layout_picture.py` from the
 final GDS of each part: the grade's from this release run, release 1.2's from the run of
-b721525, whose layout this run repeated (its GDS differs only in the header dates).
+b721525, whose routed database this run repeated byte for byte.
 
 ## Targets and results
 
 Every figure comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit b84c61b with an empty build folder, one invocation. Later commits add
-records, documents, the stand-in's configuration and two make targets. The record is
-`runs/full_run_b84c61b.rst`, the ECO's is `runs/eco_ring_reset.rst`, the grade's are
-`runs/grade_first_trial.rst` and `runs/grade_1200.rst`, `runs/signoff.csv` holds the three
+clone of commit 2d891f8 with an empty build folder, one invocation. Later commits add
+records and documents only. The record is `runs/full_run_2d891f8.rst`, the ECO's is
+`runs/eco_ring_reset.rst`, the grade's are `runs/grade_first_trial.rst`,
+`runs/grade_1200.rst` and `runs/grade_clock_eco.rst`, `runs/signoff.csv` holds the three
 sign-offs' figures, and `doc/implementation.rst` sets every target against them.
 
 ### Release 1.2 at 1.0625 GHz
@@ -101,23 +101,23 @@ target the standard part's.
 
 | target | limit | 1.2 GHz grade | status |
 | --- | --- | --- | --- |
-| core clock, setup in `func` at SS / TT / FF | 833.3 ps period, 25 ps uncertainty (50 and 100 ps on the crossings) | +9.5 / +73.2 / +92.7 ps | met |
+| core clock, setup in `func` at SS / TT / FF | 833.3 ps period, 25 ps uncertainty (50 and 100 ps on the crossings) | +9.1 / +94.3 / +113.1 ps | met |
 | hold in `func`, SS / TT / FF | 0 | +9.1 / +6.1 / +6.0 ps | met |
 | hold in `shift`, SS / TT / FF | 0 | +9.1 / +6.1 / +6.0 ps | met |
 | throughput, latency (bench `workload`) | 2.0 core cycles an output, 18 samples | 2.0, 14 | met |
 | bench, every run | passes | 11 of 12 runs; `idle` fails, listed (see below) | open |
 | coverage, mutants | 90%; 85% all, 70% control | not drawn on the locked bench (listed); on the stand-in bench copy 99.6% lines, 98.7% branches, 30 of 30 and 20 of 20 | open |
-| placed cells | ceiling 96,000 | 50,643 | met |
+| placed cells | ceiling 96,000 | 50,825 | met |
 | die, pins, pin order | release 1.2's (sign-off `frozen`) | kept, 0 changes | met |
-| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 300.0 ps, 326.7 ps | met |
-| skew within a domain, SS / FF | 80 ps | `clk_s` 87.2 / 52.5 ps; `clk_q` 62.3 / 39.2, `clk_core` 38.8 / 27.6, `ring_clk` 21.9 / 16.7 ps | missed at SS (`clk_s`) |
-| skew at crossings, SS / FF | 80 ps | 47.9 / 27.6 ps | met |
-| clock slew at register pins (TT) / at every clock-tree pin | 60 / 100 ps | 35.0 ps / 126.5 ps (SS) at an `ICGx1` clock pin of the gain engine | missed at 3 gates |
+| insertion delay, SS | 350 ps `clk_core`, 420 ps divided | 300.0 ps, 300.1 ps | met |
+| skew within a domain, SS / FF | 80 ps | `clk_s` 44.6 / 35.3, `clk_q` 60.6 / 44.1, `clk_core` 38.8 / 27.6, `ring_clk` 21.9 / 16.7 ps | met |
+| skew at crossings, SS / FF | 80 ps | 33.8 / 26.6 ps | met |
+| clock slew at register pins (TT) / at every clock-tree pin, every corner and mode | 60 / 100 ps | 35.0 ps / 89.8 ps (SS) | met |
 | data slew (sign-off `electrical`) | 320 ps, with a margin | 264.9 ps (SS) | met |
-| SLVT share | 32% of cells | 13.2% | met |
+| SLVT share | 32% of cells | 13.1% | met |
 | idle power against full load | 15% | 8.4% (idle run of the stand-in bench copy) | met |
-| static IR drop | 2%, 2.26 mW per SRAM | 0.47% VDD, 0.43% VSS; 47.82 mW at full load (TT) | met |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC (25,675 stock markers), LVS clean | met |
+| static IR drop | 2%, 2.26 mW per SRAM | 0.47% VDD, 0.43% VSS; 47.83 mW at full load (TT) | met |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC (25,678 stock markers), LVS clean | met |
 | equivalence | proved | to the synthesized netlist and to the RTL | met |
 | scan shift, every chain | no wrong bit | 2,912 bits through 8 chains, 0 wrong | met |
 | four-state reset simulation | no unknown control output | 0 of 1,112 samples | met |
@@ -161,7 +161,11 @@ Closed:
   target, slew margin and pins, each with its reason; release 1.1's pins, fixed; its
   sign-off configuration with the locked limits and `[frozen]` on release 1.2's database;
   the first trial's worst paths by class (`runs/grade_first_trial.rst`) and the closure
-  record (`runs/grade_1200.rst`); views in `build/views_1200`. CI runs the grade's lock
+  record (`runs/grade_1200.rst`); a clock-net ECO stage on its routed database (`make
+  grade-clock`, `grade/clock_eco.tcl`), which moves clock pins over the slew target to a
+  copy of their buffer and outlying registers to another net of their own tree, then routes the
+  changed nets and runs the released hold and setup ECO (`runs/grade_clock_eco.rst`);
+  views in `build/views_1200`, built from that stage's database. CI runs the grade's lock
   and design checks.
 - Review cases S1 to S5 of the plan, B1 to B5 of the eight-bin change, C1 to C6 of the
   ring reset fix and G1 to G3 of the grade (see `doc/design_review.rst`).
@@ -179,23 +183,11 @@ Open, as listed in `signoff/pending` (all four rows are the grade's, from one ca
   filled without idle, as at 1.0625 GHz), coverage reaches 99.6% of lines and 98.7% of
   branches, and 30 of 30 and 20 of 20 mutants are caught (`signoff/kamet_ddc_1200_idle.toml`,
   run on commit ac1d7cf). The grade's idle-power check takes its
-  activity from that copy's idle run. Review case G3.
+  activity from that copy's idle run. The design could pass the locked test only if
+  STATUS.idle rose later in samples, and the grade must keep release 1.2's function
+  cycle for cycle, so no change to the design was tried for it. Review case G3.
 
-Open, found by the project's own clock-tree check on the grade (not sign-off checks, so
-not in `signoff/pending`):
-- `clk_s` skew is 87.2 ps at SS against 80 ps (52.5 ps at FF): the sample datapath
-  branch spans 239.5 to 326.7 ps of insertion, from `u_adder_tree.captured[58]` to
-  `g_lane[2].u_bank.window_odd[54]`. The released tree settings were not retuned for the
-  grade; one attempt was made.
-- Clock slew at the clock pins of three `ICGx1` gates of the gain engine (`_82586_`,
-  `_82587_`, `_82591_`) is 117.7 to 129.4 ps at every corner against 100 ps. They hang,
-  with five other gates of the gain engine, on one net, `gate_far_0_net`, driven by the
-  `BUFx16f` that the clock script puts beside far clock pins of `clk_q`. Setup and hold
-  met with it in sign-off, whose own clock-slew check (60 ps at register pins, TT)
-  passed. The fix, a scripted clock-net repair on the routed database, was not made in
-  this session.
-- The release run therefore did not end with exit status 0, and release 1.3 is not
-  signed off.
+Open, not a target:
 - The hold margin before routing stays 5 ps. A trial with no margin needed 137 fewer hold
   buffers, but the ECO step's router then stopped on a pin that had lost its access point
   (DRT-1231, `runs/trial_hold_margin.rst`), and the ECO step has no recovery for that.
@@ -224,6 +216,12 @@ Known weaknesses:
 - The worst data slew is 318.8 ps of 320 at FF, on a released scan-enable net of 75 pins
   that the ECO leaves alone. The released ECO step repairs slew to the limit, not to the
   flow's 15% margin; the ECO's own nets are checked against the margin.
+- The grade's clock tree is release 1.1's tree settings at the grade's placement, mended by
+  the clock ECO's two rules; the settings themselves were not retuned. The ECO's slew
+  copy made four clock gates of the gain engine switch 14 to 17 ps earlier at FF, and the
+  released hold ECO then changed 182 cells on the hops that leave their registers. The
+  rules leave an SRAM clock pin, or a pin on a net without a buffer driver, as it is; the
+  clock-tree check would then fail (`runs/grade_clock_eco.rst`).
 - The grade's own weaknesses: its stand-in for the idle test is a copy of the locked bench
   with one wait changed; its flow leaves the `scan_en` paths into `ring_clk` untimed
   (flow only, sign-off times them in `shift`); the bench's clock runs at 834 ps against
@@ -243,12 +241,13 @@ OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: the model's check of the bench cases, then lock, design, bench, coverage and mutants on the RTL, beside the flow through placement, `signoff run --early` on the placed database in both modes, the floorplan check, lock, design and bench on the ECO's patched sources, and lock and design of the grade |
-| `make signoff` | releases 1.1 and 1.2 and the 1.2 GHz grade from a clean checkout: release 1.1's flow and the grade's side by side to GDS, release 1.1's sign-off, own checks and views beside the ECO of release 1.2 to GDS, then the sign-offs, own checks and views of release 1.2 (with the slew check of its changed nets) and of the grade (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | releases 1.1 and 1.2 and the 1.2 GHz grade from a clean checkout: release 1.1's flow and the grade's side by side to GDS (the grade's through its clock ECO), release 1.1's sign-off, own checks and views beside the ECO of release 1.2 to GDS, then the sign-offs, own checks and views of release 1.2 (with the slew check of its changed nets) and of the grade (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make grade-final` | the 1.2 GHz grade to GDS in `build/flow_1200` (7 threads on `GRADE_CPUS`, cores 0 to 6) |
+| `make grade-clock` | the grade's clock ECO on its routed database, to the final database and GDS in `build/flow_1200/results/asap7/kamet_ddc_1200/clock`, which its sign-off reads |
 | `make grade-signoff` | the grade's sign-off, own checks and views in `build/views_1200` (and release 1.2 first, which its `[frozen]` section reads) |
 | `make grade-function-idle` | the stand-in for the locked `idle` test at 833.3 ps: bench, coverage and mutants on a bench copy whose STATUS read is moved |
 | `make grade-paths` | worst setup paths of the grade by class at SS (`PATHS_STAGE=3_place` or `6_final`) |
-| `make grade-status`, `make grade-floorplan-check`, `make grade-design` | the grade's steps as current or stale; its floorplan check; its lock and design description (part of `make ci`) |
+| `make grade-status`, `make grade-floorplan-check`, `make grade-design` | the grade's steps, its clock ECO's included, as current or stale; its floorplan check; its lock and design description (part of `make ci`) |
 | `make eco-final` | the ECO of release 1.2 to GDS in `build/flow/results/asap7/kamet_ddc/eco` (and release 1.1 first) |
 | `make eco-bench` | the bench on the patched sources (part of `make ci`) |
 | `make eco-bench-released` | the ECO's tests on the released RTL, which they fail |
