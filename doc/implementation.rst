@@ -60,8 +60,9 @@ CI runs ``.ci/run`` on every landing. It checks that the tools are installed and
 and mutants on the RTL, beside the flow through placement, ``signoff run --early`` on the
 placed database in both modes, the floorplan check, lock, design and bench on the ECO's
 patched sources, and lock and design of the grade. It passed with an empty ``HOME`` on
-commit 2d891f8 in 18 minutes at nice 10 beside the release run of the same commit.
-Later commits add records and documents only.
+commit 2d891f8 in 18 minutes at nice 10 beside the release run of the same commit,
+and again on commit d540d33, which adds this report's figures and the run's records, in
+10 minutes on an idle machine. Later commits add documents only.
 
 .. list-table:: Tools
    :header-rows: 1

@@ -168,7 +168,7 @@ Closed:
   views in `build/views_1200`, built from that stage's database. CI runs the grade's lock
   and design checks.
 - Review cases S1 to S5 of the plan, B1 to B5 of the eight-bin change, C1 to C6 of the
-  ring reset fix and G1 to G3 of the grade (see `doc/design_review.rst`).
+  ring reset fix and G1 to G4 of the grade (see `doc/design_review.rst`).
 
 Open, as listed in `signoff/pending` (all four rows are the grade's, from one cause):
 - The locked bench's `idle` test fails at 833.3 ps. It reads STATUS a fixed 105 ring
