@@ -24,7 +24,7 @@ set skew_target 70.0
 # A pin is outlying where a gap of more than this (ps) parts it, and at most 1% of the
 # domain with it, from the rest of the domain's pins
 set outlier_gap 10.0
-# A pin moves to a leaf net of its own tree within this distance (um) of its place
+# A pin moves to a net of its own tree within this distance (um) of its place
 set move_reach 30.0
 
 set pass [expr {[env_var_exists_and_non_empty CLOCK_ECO_PASS] ? $::env(CLOCK_ECO_PASS) : "edit"}]
@@ -55,8 +55,13 @@ set pins [eco::net_pins]
 set masters [eco::masters]
 global_route -start_incremental
 
-proc db_pin {pin} {
-  return [sta::sta_to_db_pin $pin]
+# The buffer that drives a net, or "" where its driver is none or another cell
+proc buffer_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
 }
 
 proc place_of {iterm} {
@@ -106,10 +111,9 @@ dict for {name slew} $slews {
   if {$slew <= $slew_target} {
     continue
   }
-  set iterm [db_pin [get_pins $name]]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
   set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {[buffer_driver $net] eq ""} {
     puts [format "clock slew %.1f ps at %s: its net %s has no buffer driver, left as it is" $slew $name \
       [$net getName]]
     continue
@@ -117,9 +121,7 @@ dict for {name slew} $slews {
   dict lappend slew_moves [$net getName] [list $iterm $slew]
 }
 dict for {net_name entries} $slew_moves {
-  set net [$block findNet $net_name]
-  set driver [$net getFirstOutput]
-  set inst [$driver getInst]
+  set inst [buffer_driver [$block findNet $net_name]]
   set input [[$inst findITerm A] getNet]
   lassign [$inst getLocation] x y
   set loads [lmap entry $entries {lindex $entry 0}]
@@ -138,11 +140,11 @@ dict for {net_name entries} $slew_moves {
 # latency lies inside the domain's other pins. A buffer left without loads is removed.
 proc tree_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [buffer_driver $net]
+    if {$buffer eq ""} {
       return $net
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set net [[$buffer findITerm A] getNet]
   }
   error "clock tree deeper than 64 buffers at [$net getName]"
 }
@@ -223,7 +225,7 @@ dict for {clock entries} $domains {
       }
     }
     if {![llength $best]} {
-      puts [format "  %s at %.1f ps: no leaf net of its tree within %.0f um, left as it is" $name $time \
+      puts [format "  %s at %.1f ps: no net of its tree within %.0f um, left as it is" $name $time \
         $move_reach]
       continue
     }
@@ -235,11 +237,10 @@ dict for {clock entries} $domains {
       [$net getName] [$candidate getName] [flow::to_um $reach] $mean]
     # A buffer whose net has lost its last load goes
     while {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [buffer_driver $net]
+      if {$buffer eq ""} {
         break
       }
-      set buffer [$driver getInst]
       set input [[$buffer findITerm A] getNet]
       puts "  removed [$buffer getName] ([[$buffer getMaster] getName]) and its net [$net getName]"
       odb::dbInst_destroy $buffer

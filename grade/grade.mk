@@ -59,10 +59,9 @@ CLOCK_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_BLOCK)/clock
 CLOCK_ORFS = $(ORFS) FLOW_VARIANT=clock
 CLOCK_ECO_RUN = $(CLOCK_ORFS) RUN_SCRIPT=$(FLOW_ROOT)/$(BLOCK_DIR)/eco.tcl run
 CLOCK_STEPS = clock_edit clock_route clock_repair clock_final
-clock_stamp = python3 $(FLOW_ROOT)/flow/stamp.py $(1) $(2) --root $(FLOW_ROOT) --results $(CLOCK_RESULTS) \
-  --stamps $(FLOW_STAMPS) $(STAMP_COMMON) --setting 'run=$(call stamp_run,$(2))' \
-  $(foreach item,$($(2)_inputs),--input '$(item)') $($(2)_settings) \
-  $(foreach item,$($(2)_reads),--reads $(item)) $(foreach item,$($(2)_writes),--writes $(item))
+# The flow's stamp (flow/flow.mk), with the variant's results folder: the stamp tool takes
+# the last --results given
+clock_stamp = $(call stamp,$(1),$(2)) --results $(CLOCK_RESULTS)
 clock_run_step = $(if $(filter $(GRADE),$(FLOW_BLOCK)),,$(error the clock ECO runs in the grade's flow: make grade-clock)) \
   $(call clock_stamp,check,$(1)); status=$$?; \
   if [ $$status -eq 1 ]; then $($(1)_run) && $(call clock_stamp,commit,$(1)); else exit $$status; fi
