@@ -62,7 +62,11 @@ placed database in both modes, the floorplan check, lock, design and bench on th
 patched sources, and lock and design of the grade. It passed with an empty ``HOME`` on
 commit 2d891f8 in 18 minutes at nice 10 beside the release run of the same commit,
 and again on commit d540d33, which adds this report's figures and the run's records, in
-10 minutes on an idle machine. Later commits add documents only.
+10 minutes on an idle machine. Commit ed391fd rewrites part of the grade's clock ECO
+script and make file without change of behaviour: on the release run's build the
+rewritten edit step wrote a database with the same MD5 as the run's, and ``make
+grade-status`` found every clock step current. CI passed on it in 12 minutes. Later
+commits add documents only.
 
 .. list-table:: Tools
    :header-rows: 1

@@ -53,7 +53,10 @@ b721525, whose routed database this run repeated byte for byte.
 
 Every figure comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a fresh
 clone of commit 2d891f8 with an empty build folder, one invocation. Later commits add
-records and documents only. The record is `runs/full_run_2d891f8.rst`, the ECO's is
+records and documents, and one rewrite without change of behaviour (ed391fd: a shared
+helper in `grade/clock_eco.tcl` and the flow's stamp call in `grade/grade.mk`); on that
+run's build the rewritten edit step wrote a database with the same MD5, and every clock
+step's stamp stayed current. The record is `runs/full_run_2d891f8.rst`, the ECO's is
 `runs/eco_ring_reset.rst`, the grade's are `runs/grade_first_trial.rst`,
 `runs/grade_1200.rst` and `runs/grade_clock_eco.rst`, `runs/signoff.csv` holds the three
 sign-offs' figures, and `doc/implementation.rst` sets every target against them.
