@@ -125,7 +125,9 @@ also a scan flop, so the pulse must be sent again after a scan test.
 
 A later pulse in phase changes nothing. An out-of-phase pulse stretches one ``clk_s``
 period to three core cycles, and up to eight output samples around it are not
-specified. Holding ``div_sync`` high stops both divided clocks.
+specified. Holding ``div_sync`` high stops both divided clocks. A coefficient access then
+waits for its slot, so the node stays busy, also through a ring reset, until the divided
+clocks run again. Register accesses complete.
 
 Resets
 ------

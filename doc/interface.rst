@@ -154,7 +154,8 @@ lie between ``0x0100`` and ``0x0174``, and ``0x0180`` to ``0x01FF`` are unmapped
    * - ``0x0000``
      - ``CONTROL``
      - read, write
-     - ``[0]`` enable, ``[7:4]`` scale (output shift, 0 to 15)
+     - ``[0]`` enable (low: every sample counts as invalid), ``[7:4]`` scale (output
+       shift, 0 to 15)
    * - ``0x0001``
      - ``STATUS``
      - read
@@ -199,10 +200,10 @@ through one region period every ``2^(21 + length) / i`` rounds, a round being
 ``2^21`` steps one point a round, so a region of 256 points (length 8) repeats every 5,120
 samples (9.64 us).
 
-A write of fewer data words than a register holds fills the rest with zero. A write to a
-read-only or unmapped address is completed and changes nothing. A read of an unmapped
-address returns zero. The coefficient banks are not reset, and read back what was last
-written.
+A write of fewer data words than a register holds fills the rest with zero, and words
+beyond it are ignored. A write to a read-only or unmapped address is completed and
+changes nothing. A read of an unmapped address returns zero. The coefficient banks are
+not reset, and read back what was last written.
 
 Register ring
 -------------
@@ -230,7 +231,7 @@ with ``ring_in_valid`` high, and frames are separated by at least one cycle with
    * - 2 to 1 + length
      - data, least significant word first
      -
-     - 8 words of read data, filled in by the node
+     - 8 words of read data, least significant word first, filled in by the node
    * - last
      - status, filled in by the node
      - status, filled in by the node
@@ -260,7 +261,8 @@ with ``ring_in_valid`` high, and frames are separated by at least one cycle with
      - 0
    * - ``[3:0]``
      - length
-     - data words of a write, 1 to 8; other values are refused
+     - data words of a write, 1 to 8. A write with another length is refused, and its
+       status word is word 2 + length. Reads and fetches ignore the field.
 
 A node that receives a header with taken low and hop not zero passes it with hop reduced
 by one. With hop zero it is the target: it passes the header with taken set, and fills in
@@ -296,12 +298,21 @@ unchanged.
    * - 6
      - core ready
      - the core side is out of reset
+   * - 15:7
+     -
+     - zero
+
+Busy, done, aborted and read valid are as they stood when the frame's header arrived, and
+core ready as at the status word. A write or read is accepted only if the core side is
+ready at both, so a frame refused for a core reset can show core ready set.
 
 Writes and reads are posted. An accepted write or read clears done, aborted and read
-valid and sets busy. A fetch is answered by the node alone and is always accepted: its
-eight data words return the read-data register (a register read in the low two words,
-a coefficient read in all eight), and its status word tells whether the last transfer is
-done. The host therefore writes, or reads and then fetches, and polls with fetches for
+valid, and sets busy for the frames after it. Its own status word shows busy low. A fetch
+is answered by the node alone and is always accepted: its eight data words return the
+read-data register (a register read in the low two words, with the other six zero, and a
+coefficient read in all eight), and its status word tells whether the last transfer is
+done. The read-data register changes only when a read completes, and a ring reset clears
+it. The host therefore writes, or reads and then fetches, and polls with fetches for
 done.
 
 A write or read frame is accepted when its header arrives at least 16 ``ring_clk``
@@ -312,19 +323,19 @@ apart hold a coefficient read back for as long as they go on (specification, Gai
 The 16 periods then count from the last such mark, if it came after the read's status
 word.
 
-During ``ring_rst_n`` the node drops every frame (``ring_out_valid`` low from at most
-four ``ring_clk`` cycles after the pin falls, through the synchronizer, until the fourth
-cycle after it rises). During
-``rst_n`` alone the node passes frames and refuses transfers, and a transfer in flight is
-reported as aborted. After a ring reset, done, aborted and read valid are zero. A
-transfer whose request had already reached the core side is completed in full or not at
-all, and until the core side has finished it the node reports busy and refuses write and
-read frames. A transfer that close frame marks do not hold finishes inside the reset, so
-the node leaves the reset free. A coefficient read that close marks hold back keeps the
-node busy for as long as they go on, and the 16 periods then count from the last mark.
-The fetch's data words read zero after a ring reset. Release 1.1 freed the node at the
-end of the reset, so that a frame accepted then could be reported done without being
-performed.
+During ``ring_rst_n`` the node drops every frame (if ``ring_clk`` edges ``f`` and ``g``
+are the first to sample the pin low and high, ``ring_out_valid`` is low from edge
+``f + 4`` through edge ``g + 3``. A frame under way at edge ``g + 3`` is dropped to its
+end, and one that starts at edge ``g + 4`` or later is handled). During ``rst_n`` alone
+the node passes frames and refuses transfers, and a transfer in flight is reported as
+aborted. After a ring reset, done, aborted and read valid are zero. A transfer whose
+request had already reached the core side is completed in full or not at all, and until
+the core side has finished it the node reports busy and refuses write and read frames. A
+transfer that close frame marks do not hold, and that ``div_sync`` does not hold,
+finishes inside the reset, so the node leaves the reset free. A coefficient read that
+close marks hold back keeps the node busy for as long as they go on, and the 16 periods
+then count from the last mark. Release 1.1 freed the node at the end of the reset, so
+that a frame accepted then could be reported done without being performed.
 
 Order of requests
 -----------------

@@ -227,16 +227,16 @@ the gain is loaded into the bin's gain register on ``clk_s`` at the first or sec
 as the frame sync below requires. The gain registers run in idle and are the source of the
 gain bus, 28 bits a bin (I in the low 14).
 
-**Frame sync.** A sample captured with ``s_axis_tvalid`` and ``s_axis_tuser`` high is a
-frame mark. Let it be captured at S edge ``m``. The round restarts at the next ``clk_q``
-edge ``Q0``, which is ``m + 1`` or ``m + 2`` because ``clk_q`` rises on every second S
-edge. Every bin is marked for restart, and loads ``BIN_START`` in its next slot. The
-engine records which of the two cases occurred and loads gains one S edge later in the
-first case, so that bin ``b`` receives its restarted gain at S edge ``m + 2b + 15`` in
-both. That choice holds until the next mark, and a slot issued before a restart still
-loads its gain with the choice of the round that issued it. If marks fall on two
-consecutive samples, the later one restarts the round. Slots issued before the restart
-edge use the old phase plus the increment.
+**Frame sync.** A sample captured with ``s_axis_tvalid``, ``s_axis_tuser`` and
+``CONTROL.enable`` high is a frame mark. Let it be captured at S edge ``m``. The round
+restarts at the next ``clk_q`` edge ``Q0``, which is ``m + 1`` or ``m + 2`` because
+``clk_q`` rises on every second S edge. Every bin is marked for restart, and loads
+``BIN_START`` in its next slot. The engine records which of the two cases occurred and
+loads gains one S edge later in the first case, so that bin ``b`` receives its restarted
+gain at S edge ``m + 2b + 15`` in both. That choice holds until the next mark, and a slot
+issued before a restart still loads its gain with the choice of the round that issued it.
+If marks fall on two consecutive samples, the later one restarts the round. Slots issued
+before the restart edge use the old phase plus the increment.
 
 A gain update for a bin applies to output ``n`` once it is loaded by S edge ``n + 8``
 (even bin) or ``n + 9`` (odd bin), since the MAC captures the even bin's operands at S
@@ -275,8 +275,9 @@ from that mark (Register ring).
 slot later in the same round sees the new word. A ring access never meets a bin read on
 the same cycle.
 
-After reset every bin is marked for restart and the gain registers are zero, so each bin
-has its start-phase gain one round after reset.
+After reset every bin is marked for restart and the gain registers are zero. The round
+stands in slot 0 during reset, so slot 1 begins at the first Q edge at or after S edge 0,
+and until the first mark each gain loads at the first S edge after its result.
 
 MAC units and adder tree
 ------------------------
@@ -342,6 +343,8 @@ out-of-phase pulse stretches one ``clk_s`` period to three core cycles and one `
 period to five, six or seven. The MAC phase comes from the same counter, so the output
 samples whose pipeline spans a stretched period are not specified (at most eight), and
 the stream is exact again after them. ``div_sync`` held high stops both divided clocks.
+A coefficient access then waits for its slot, so the node stays busy, also through a ring
+reset, until the divided clocks run again. Register accesses complete.
 ``rst_n`` never touches the counter, so a core reset keeps the sample phase of the
 neighbouring blocks (one ``div_sync`` is needed after power-up, see the integration notes).
 
@@ -572,11 +575,13 @@ which the datapath did not run.
    quiet(t) = (count(t) == 1040),  count(t) = valid(t-1) ? 0 : min(count(t-1) + 1, 1040)
 
 where ``valid(t)`` is the enabled ``s_axis_tvalid`` captured at ``t``. Reset clears the
-counter, so the block leaves reset active.
+counter, so ``count(-1) = 0`` and ``valid(-1) = 0``, and ``count(0) = 1``. The block
+therefore leaves reset active.
 
-``m_axis_tvalid`` is high after S edge ``t`` when the datapath ran at ``t``, more than
-16 S edges have passed since reset, and ``rst_n`` is released. ``m_axis_tuser`` is high
-only with it.
+``m_axis_tvalid`` is high after S edge ``t`` when the datapath ran at ``t`` and ``t`` is
+16 or more, counted from S edge 0 of the last release of ``rst_n``. It is low from the
+first S edge at or after core edge ``k + 4`` of an assertion (Resets). ``m_axis_tuser``
+is high only with it.
 
 Resets
 ------
@@ -622,12 +627,13 @@ and the configuration are untouched. A transfer whose request already reached th
 side is completed in full, because the transfer register is left out of the ring reset
 and the node takes no new transfer until the core side has finished. The node learns this
 from the core side's busy level (Register ring), not from a bound on the reset. A
-transfer that close frame marks do not hold finishes inside a reset of 200 ns, so the
-node leaves such a reset free. A coefficient read that close marks hold back can outlast
-any reset. Frames are dropped during the reset, and after it the node keeps draining
-while the busy level or the acknowledge is high, so a write or read frame that arrives
-meanwhile is refused as busy. The status of that transfer is lost: done, aborted and read
-valid read zero after a ring reset, and so does the read-data register.
+transfer that close frame marks do not hold, and that ``div_sync`` does not hold,
+finishes inside a reset of 200 ns, so the node leaves such a reset free. A coefficient
+read that close marks hold back can outlast any reset. Frames are dropped during the
+reset, and after it the node keeps draining while the busy level or the acknowledge is
+high, so a write or read frame that arrives meanwhile is refused as busy. The status of
+that transfer is lost: done, aborted and read valid read zero after a ring reset, and so
+does the read-data register.
 
 For example, take a coefficient read held in slot wait by marks one sample apart. A ring
 reset of 200 ns drops the request, but the core side stays in its slot wait and keeps the

@@ -226,8 +226,9 @@ Known weaknesses:
   rules leave an SRAM clock pin, or a pin on a net without a buffer driver, as it is; the
   clock-tree check would then fail (`runs/grade_clock_eco.rst`).
 - The grade's own weaknesses: its stand-in for the idle test is a copy of the locked bench
-  with one wait changed; its flow leaves the `scan_en` paths into `ring_clk` untimed
-  (flow only, sign-off times them in `shift`); the bench's clock runs at 834 ps against
+  with one wait changed; its flow leaves the `scan_en` paths into `ring_clk` untimed,
+  and no signed-off mode times them either (`func` holds `scan_en` at 0, and `shift`
+  holds every scan flop's SE pin at 1); the bench's clock runs at 834 ps against
   833.3 ps in the constraints (0.08%); its pins are fixed from release 1.1's pin step
   output, generated once and committed, so a change to release 1.1's pins would not
   reach it without `make grade-pins`.
