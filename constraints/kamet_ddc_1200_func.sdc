@@ -133,12 +133,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to $core_clocks
 set_false_path -hold -from $core_clocks -to [get_clocks ring_clk]
 
 # Scan enable into the ring flops, in the flow
-# Sign-off holds scan_en low in func and times it in shift on scan_clk. The flow times it
-# on clk_core, so its paths to the ring flops fall under the ring crossing's bound of one
-# core period above, which the shift mode does not set. At 833.3 ps the scan-enable tree
-# to the ring flops missed that bound by 67.8 ps at global route, the worst endpoint of
-# the first trial, and held the repair at 15.6 ps for 190 of its 503 passes. The flow
-# leaves these paths out; the shift mode's constraints time them.
+# Sign-off holds scan_en low in func, and the shift constraints hold every scan flop's SE
+# pin at 1, so neither signed-off mode times the paths from scan_en into the flops. The
+# flow times scan_en on clk_core, so its paths to the ring flops fall under the ring
+# crossing's bound of one core period above. At 833.3 ps the scan-enable tree to the ring
+# flops missed that bound by 67.8 ps at global route, the worst endpoint of the first
+# trial, and held the repair at 15.6 ps for 190 of its 503 passes. The flow leaves these
+# paths out.
 if {$test_inputs_free} {
   set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }

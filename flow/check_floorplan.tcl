@@ -263,4 +263,146 @@ foreach bterm [$block getBTerms] {
 set supply_pins [lsort -unique $supply_pins]
 flow::judge [expr {$supply_pins eq {VDD:M7 VSS:M7}}] supply_pins "supply pins [join $supply_pins {, }]"
 
+# Scan chains
+# Each chain runs from scan_in[i] through buffers, inverters and scan flops (SI in, QN
+# out) to scan_out[i]. Every flop is a scan flop on exactly one chain, chain 7 holds the
+# flops in the fan-out of ring_clk and chains 0 to 6 the others.
+proc chain_successors {net chain {depth 0}} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      lappend found out
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDF* $master]} {
+      lappend found $inst
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master] && $depth < 32} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[chain_successors $output $chain [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set flops {}
+set unscanned {}
+set self_looped {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    lappend flops $inst
+    if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+      lappend self_looped [$inst getName]
+    }
+  } elseif {[string match DFF* $master]} {
+    lappend unscanned [$inst getName]
+  }
+}
+flow::judge [expr {[llength $unscanned] == 0}] scan_flops \
+  "[llength $flops] scan flops, [llength $unscanned] other flops [join [lrange $unscanned 0 4] {, }]"
+flow::judge [expr {[llength $self_looped] == 0}] scan_si_open \
+  "[llength $self_looped] scan flops with SI on their own QN [join [lrange $self_looped 0 4] {, }]"
+
+set broken {}
+set lengths {}
+set chain_of [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  if {$net eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+    lappend broken "chain $chain has no ports"
+    lappend lengths 0
+    continue
+  }
+  set length 0
+  while {1} {
+    set found [chain_successors $net $chain]
+    if {[llength $found] != 1} {
+      lappend broken [format "chain %d %s at %s after %d flops" $chain \
+        [expr {[llength $found] ? "forks" : "ends"}] [$net getName] $length]
+      break
+    }
+    set inst [lindex $found 0]
+    if {$inst eq "out"} {
+      break
+    }
+    set name [$inst getName]
+    if {[dict exists $chain_of $name] && $chain in [dict get $chain_of $name]} {
+      lappend broken "chain $chain loops at $name"
+      break
+    }
+    dict lappend chain_of $name $chain
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  lappend lengths $length
+}
+flow::judge [expr {[llength $broken] == 0}] scan_chains \
+  "[join $lengths { + }] flops from scan_in to scan_out [join [lrange $broken 0 3] {, }]"
+
+set off_chain {}
+set on_several {}
+foreach inst $flops {
+  set name [$inst getName]
+  if {![dict exists $chain_of $name]} {
+    lappend off_chain $name
+  } elseif {[llength [dict get $chain_of $name]] > 1} {
+    lappend on_several "$name ([join [dict get $chain_of $name] {, }])"
+  }
+}
+flow::judge [expr {[llength $off_chain] == 0 && [llength $on_several] == 0}] scan_coverage \
+  "[llength $off_chain] scan flops on no chain [join [lrange $off_chain 0 4] {, }]; [llength $on_several] on several [join [lrange $on_several 0 4] {, }]"
+
+# Flops clocked from ring_clk, through buffers, the bypass mux and clock gates
+set ring_flops [dict create]
+set visited [dict create]
+set pending [list [[$block findBTerm ring_clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      if {$pin eq "CLK"} {
+        dict set ring_flops [$inst getName] 1
+      }
+    } elseif {[string match ICG* $master]} {
+      if {$pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+set misplaced {}
+foreach inst $flops {
+  set name [$inst getName]
+  set ring [dict exists $ring_flops $name]
+  if {[dict exists $chain_of $name] && ($ring != ([dict get $chain_of $name] eq "7"))} {
+    lappend misplaced "$name ([expr {$ring ? "ring_clk" : "core"}], chain [join [dict get $chain_of $name] {, }])"
+  }
+}
+set ring_count [dict size $ring_flops]
+flow::judge [expr {[llength $misplaced] == 0 && $ring_count > 0 && $ring_count == [lindex $lengths 7]}] scan_ring_chain \
+  "$ring_count ring_clk flops, chain 7 of [lindex $lengths 7], [llength $misplaced] on the wrong chain [join [lrange $misplaced 0 4] {, }]"
+
 flow::finish_checks "Floorplan check"

@@ -127,8 +127,9 @@ grade-paths-run:
 	$(ORFS) CORNERS=slow PATHS_STAGE=$(PATHS_STAGE) run RUN_SCRIPT=$(FLOW_ROOT)/grade/report_paths.tcl \
 	  RUN_LOG_NAME_STEM=paths_$(PATHS_STAGE)
 
-# Sign-off of the grade, then the project's own checks and the grade's views with their
-# read-back check. Its [frozen] section reads release 1.2's final database.
+# Sign-off of the grade, then the project's own checks, the floorplan check and the
+# grade's views with their read-back check. Its [frozen] section reads release 1.2's final
+# database.
 # The idle power check takes its activity from the idle run of the bench copy below, since
 # the locked idle test fails at the grade's clock before its idle window.
 GRADE_CHECKS = CHECKS_RUN=$(SIGNOFF_OUT)/grade CHECKS_BUILD=$(BUILD)/checks_1200 CHECKS_CONFIG=$(GRADE_CONFIG) \
@@ -141,6 +142,7 @@ grade-signoff: grade-clock eco-final grade-idle-sources
 	status=0; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/grade -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) checks $(GRADE_CHECKS) || status=1; \
+	$(MAKE) grade-floorplan-check || status=1; \
 	$(MAKE) -j4 views-check $(GRADE_VIEWS) || status=1; \
 	exit $$status
 

@@ -3,12 +3,14 @@
 
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
 
 import gate_models
 
 CHAINS = 8
+# Output pins of the kit's cells
+OUTPUTS = ("Y", "QN", "GCLK", "CON", "SN", "H", "L")
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
 
 
@@ -75,9 +77,8 @@ def _instance(words):
     return master, name, pins
 
 
-def trace(text):
+def trace(cells, joined):
     """{chain: (flops, inversions)} from scan_in[i] through SI and QN to scan_out[i], through buffers and inverters."""
-    cells, joined = instances(text)
     alias = {}
 
     def root(net):
@@ -107,33 +108,90 @@ def trace(text):
     chains = {}
     for chain in range(CHAINS):
         net, target = root(f"scan_in[{chain}]"), root(f"scan_out[{chain}]")
-        inverted, flops, seen = False, 0, set()
+        inverted, flops, seen = False, [], set()
         while True:
             found = successors(net, inverted, target)
             if len(found) != 1:
-                raise gate_models.CannotRun(f"chain {chain} {'ends' if not found else 'forks'} at net {net} after {flops} flops")
+                raise gate_models.CannotRun(f"chain {chain} {'ends' if not found else 'forks'} at net {net} after {len(flops)} flops")
             if found[0][0] == "out":
                 break
             name, inverted, pins = found[0]
             if name in seen or not pins.get("QN"):
                 raise gate_models.CannotRun(f"chain {chain} {'loops' if name in seen else 'stops'} at {name}")
             seen.add(name)
-            flops += 1
+            flops.append(name)
             inverted = not inverted
             net = root(pins["QN"])
         chains[chain] = (flops, int(found[0][1]))
-    return chains
+    return chains, root
+
+
+def ring_flops(cells, root):
+    """Flops whose clock pin lies in the fan-out of ring_clk, through buffers, the bypass mux and clock gates."""
+    loads = defaultdict(list)
+    for master, name, pins in cells:
+        for pin, net in pins.items():
+            if net and pin not in OUTPUTS:
+                loads[root(net)].append((master, name, pin, pins))
+    found, pending, visited = set(), [root("ring_clk")], set()
+    while pending:
+        net = pending.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for master, name, pin, pins in loads[net]:
+            if master.startswith(("SDF", "DFF")):
+                if pin == "CLK":
+                    found.add(name)
+            elif master.startswith("ICG"):
+                if pin == "CLK" and pins.get("GCLK"):
+                    pending.append(root(pins["GCLK"]))
+            else:
+                pending += [root(pins[output]) for output in OUTPUTS if pins.get(output)]
+    return found
+
+
+def membership(cells, chains, root):
+    """Faults of the chains' make-up: every scan flop on one chain, chain 7 exactly the ring_clk flops."""
+    scan_flops = {name for master, name, _ in cells if master.startswith("SDF")}
+    other_flops = sorted(name for master, name, _ in cells if master.startswith("DFF"))
+    traced = [name for flops, _ in chains.values() for name in flops]
+    ring = ring_flops(cells, root)
+    ring_chain = set(chains[CHAINS - 1][0])
+    faults = []
+    if other_flops:
+        faults.append(f"{len(other_flops)} flops without scan: {', '.join(other_flops[:5])}")
+    off_chain = sorted(scan_flops - set(traced))
+    if off_chain:
+        faults.append(f"{len(off_chain)} scan flops on no chain: {', '.join(off_chain[:5])}")
+    repeated = sorted(name for name, count in Counter(traced).items() if count > 1)
+    if repeated:
+        faults.append(f"{len(repeated)} flops on several chains: {', '.join(repeated[:5])}")
+    if not ring:
+        faults.append("no flop is clocked from ring_clk")
+    for label, names in (("ring_clk flops off chain 7", ring - ring_chain), ("core flops on chain 7", ring_chain - ring)):
+        if names:
+            faults.append(f"{len(names)} {label}: {', '.join(sorted(names)[:5])}")
+    print(f"scan flops: {len(scan_flops)} in the netlist, {len(traced)} on the chains, "
+          f"{len(ring)} clocked from ring_clk, {len(ring_chain)} on chain {CHAINS - 1}")
+    return faults
 
 
 def main():
     netlist = sys.argv[1] if len(sys.argv) > 1 else "build/signoff/full/layout/final.v"
     folder = Path(sys.argv[2] if len(sys.argv) > 2 else "build/checks/scan_shift")
     try:
-        chains = trace(gate_models.netlist_text(netlist))
+        cells, joined = instances(gate_models.netlist_text(netlist))
+        chains, root = trace(cells, joined)
         for chain, (flops, inverted) in chains.items():
-            print(f"chain {chain}: {flops} flops, scan_out {'inverted' if inverted else 'true'}")
+            print(f"chain {chain}: {len(flops)} flops, scan_out {'inverted' if inverted else 'true'}")
+        faults = membership(cells, chains, root)
+        if faults:
+            print("".join(f"scan_shift: {fault}\n" for fault in faults), end="")
+            print("scan_shift: FAIL, the chains do not hold every scan flop once, with the ring_clk flops alone on chain 7")
+            return 1
         models = gate_models.build(netlist, folder)
-        lengths = "".join(f"{chains[chain][0]:08x}" for chain in reversed(range(CHAINS)))
+        lengths = "".join(f"{len(chains[chain][0]):08x}" for chain in reversed(range(CHAINS)))
         inversions = "".join(str(chains[chain][1]) for chain in reversed(range(CHAINS)))
         bench = Path(__file__).with_name("scan_shift_tb.v")
         output = gate_models.simulate([bench, netlist, *models], "scan_shift_tb", folder,
