@@ -10,7 +10,7 @@ the tool output and the history of earlier runs.
 What was run
 ------------
 
-The figures are those of the release run of commit 2d891f8, which built and signed off
+The figures are those of the release run of commit c09fbb8, which built and signed off
 release 1.1, its ECO release 1.2, and the 1.2 GHz grade (release 1.3). A clone with an
 empty build folder ran, once, from start to end:
 
@@ -23,8 +23,9 @@ cores 0 to 6, side by side. For release 1.1 the run builds the flow from synthes
 GDS (synthesis, floorplan in the frozen die, placement with scan stitching, clock tree
 with clock taps and SRAM branches, hold repair at FF in ``func`` and then in ``shift``,
 global and detailed routing, the ECO step, fill and GDS), runs ``signoff run
-signoff/kamet_ddc.toml --record``, the project's own checks (``make checks``) and builds
-and reads back its views (``make views-check``). Beside that it builds release 1.2
+signoff/kamet_ddc.toml --record``, the project's own checks (``make checks``), the
+floorplan check on the placed database (``make floorplan-check``) and builds and reads
+back its views (``make views-check``). Beside that it builds release 1.2
 (``eco/eco.mk``): the patched copy of the sources is synthesized with the released
 script, the cones of the changed registers are copied into release 1.1's routed
 database, the changed nets are routed, hold, setup and slew are repaired, and the flow's
@@ -36,13 +37,16 @@ patched sources and its own constraints, then its clock ECO on the routed databa
 (``make grade-clock``: ``grade/clock_eco.tcl`` edits clock nets and buffers, the
 released ECO script routes the changed nets and repairs hold and setup, and the flow's
 finish writes the GDS), then ``signoff run signoff/kamet_ddc_1200.toml --record``, the
-own checks and its views with their check, once release 1.2's database stands (its
-``[frozen]`` section reads it). It started at 07:12 and ended with exit status 0 at
-09:10: SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29), SIGNOFF
+own checks, the floorplan check on its placed database and its views with their check,
+once release 1.2's database stands (its ``[frozen]`` section reads it). It started at
+16:24 and ended with exit status 0 at 18:58: SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29), SIGNOFF
 OPEN for the grade (25 passed; bench, coverage, mutants and gate simulation open, each
 only for the locked ``idle`` test, which ``signoff/pending`` lists). Every own check
-and every views check passed on all three parts. The run record "Release run of
-2d891f8" has the steps and their times, "ECO of release 1.2" the ECO's changes,
+and every views check passed on all three parts, and the floorplan check on both placed
+databases. Releases 1.1 and 1.2 rebuilt the databases of the run of 2d891f8 byte for
+byte, and every figure below is that run's as well. The run record "Release run of
+c09fbb8" has the steps and their times, "Scan chains: membership checks" the chain
+counts and the checks' failures on altered copies, "ECO of release 1.2" the ECO's changes,
 "1.2 GHz grade: closure" the grade's stages and paths, and "1.2 GHz grade: clock ECO"
 the clock stage's edits and figures before and after.
 
@@ -58,15 +62,10 @@ pass for the patch, and its repair passes at a hold margin of 5 ps
 CI runs ``.ci/run`` on every landing. It checks that the tools are installed and runs
 ``make ci``: the model's check of the bench cases, then lock, design, bench, coverage
 and mutants on the RTL, beside the flow through placement, ``signoff run --early`` on the
-placed database in both modes, the floorplan check, lock, design and bench on the ECO's
-patched sources, and lock and design of the grade. It passed with an empty ``HOME`` on
-commit 2d891f8 in 18 minutes at nice 10 beside the release run of the same commit,
-and again on commit d540d33, which adds this report's figures and the run's records, in
-10 minutes on an idle machine. Commit ed391fd rewrites part of the grade's clock ECO
-script and make file without change of behaviour: on the release run's build the
-rewritten edit step wrote a database with the same MD5 as the run's, and ``make
-grade-status`` found every clock step current. CI passed on it in 12 minutes. Later
-commits add documents only.
+placed database in both modes, the floorplan check with its chain items, lock, design
+and bench on the ECO's patched sources, and lock and design of the grade. It passed with
+an empty ``HOME`` on commit c09fbb8 in 17 minutes at nice 10 beside the release run of
+the same commit. Later commits add documents and records only.
 
 .. list-table:: Tools
    :header-rows: 1
@@ -99,7 +98,7 @@ Targets
 The table gives release 1.2, the hand-off. Where release 1.1 differs in the same run, its
 figure follows in parentheses.
 
-.. list-table:: Targets of release 1.2 in the release run of commit b721525
+.. list-table:: Targets of release 1.2 in the release run of commit c09fbb8
    :header-rows: 1
    :widths: 30 22 34 14
 
@@ -183,7 +182,8 @@ figure follows in parentheses.
      - met
    * - scan shift through every chain (own check)
      - no wrong bit
-     - 2,920 bits through 8 chains, 0 wrong (1.1: 2,915)
+     - 2,920 bits through 8 chains, 0 wrong (1.1: 2,915); 6,112 scan flops, each on one
+       chain, 324 on chain 7, exactly the ``ring_clk`` flops (1.1: 6,109 and 322)
      - met
    * - four-state reset simulation (own check)
      - no unknown control output
@@ -233,15 +233,17 @@ figure follows in parentheses.
      - every crossing listed, with its scheme
      - 1,140 crossings under 8 listed entries (1.1: 1,139 under 7)
      - met
-   * - pin edges, macro orientation, keep-outs, chains, layers
+   * - pin edges, macro orientation, keep-outs, chains, layers (floorplan check)
      - the floorplan and scan targets
-     - checked in CI on the placed database, not part of this run
-     - not run
+     - all passed on release 1.1's placed database, which release 1.2 keeps (sign-off
+       ``frozen``): 6,109 scan flops and no other flop, each on one chain, 322 on chain 7,
+       exactly the ``ring_clk`` flops
+     - met
 
 The 1.2 GHz grade
 -----------------
 
-.. list-table:: Targets of the 1.2 GHz grade in the release run of commit 2d891f8
+.. list-table:: Targets of the 1.2 GHz grade in the release run of commit c09fbb8
    :header-rows: 1
    :widths: 30 22 34 14
 
@@ -311,7 +313,8 @@ The 1.2 GHz grade
      - met
    * - scan shift through every chain (own check)
      - no wrong bit
-     - 2,912 bits through 8 chains, 0 wrong
+     - 2,912 bits through 8 chains, 0 wrong; 6,112 scan flops, each on one chain, 324 on
+       chain 7, exactly the ``ring_clk`` flops
      - met
    * - four-state reset simulation (own check)
      - no unknown control output
@@ -346,9 +349,10 @@ The 1.2 GHz grade
      - 1,140 crossings under 8 listed entries
      - met
    * - floorplan check (``make grade-floorplan-check``, on the run's placed database)
-     - the floorplan targets
+     - the floorplan and scan targets
      - all passed: pins on their edges (118 of 118), SRAMs north, upright and facing
-       their channels, halos, layers
+       their channels, halos, layers, and 6,112 scan flops and no other flop, each on one
+       chain, 324 on chain 7, exactly the ``ring_clk`` flops
      - met
    * - views against the block's timing
      - 1 ps
@@ -358,9 +362,10 @@ The 1.2 GHz grade
 Not run, and estimates
 ----------------------
 
-* The floorplan check runs in CI and not in ``make signoff``. The utilization and outline
-  above come from the run's floorplan log, and sign-off's ``die_area_um2`` goal holds the
-  outline.
+* The floorplan check runs on the placed databases of release 1.1 and the grade, in CI
+  (release 1.1 only) and in ``make signoff``. Release 1.2 keeps release 1.1's placement
+  and has no placed database of its own, so its chains are counted on its final netlist
+  alone, by the scan shift check.
 * The SRAM (``fakeram_256x128``) has a typical view only, which the constraints derate
   by 10% at every corner. The timing of paths through it is therefore an estimate, as are
   the SRAM part of the power and the IR drop, which assumes 2.0 mW per SRAM. The power
@@ -374,7 +379,8 @@ Not run, and estimates
 * Power is computed at TT on the bench's full-load window. IR drop is static, with ideal
   supplies at the M7 pins.
 * Equivalence compared the netlists with ``scan_en`` and ``scan_mode`` low, and left out
-  ``scan_out``. The chains are covered by the scan shift simulation alone.
+  ``scan_out``. The chains are covered by the floorplan check's chain items and by the
+  scan shift check, which counts each chain's flops and then simulates the shift.
 * Clock-domain crossings were searched in ``func`` only.
 * Scan capture (``scan_mode`` high, ``scan_en`` low) is not a sign-off mode and was not
   timed.

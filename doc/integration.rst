@@ -12,7 +12,7 @@ after a ring reset (Register ring, below) and leaves pins, supplies and the plac
 every released cell as they were. Measured figures come from the release run of commit
 7a3bd4b (run record "Release run of 7a3bd4b"), which signed off release 1.1, and stand in
 the tables whose headings name that run. Release 1.2 was signed off in the release run
-of commit b721525. Its figures differ from those of 1.1 by about 1 ps in clock
+of commit b721525, and again with the same database in that of commit c09fbb8. Its figures differ from those of 1.1 by about 1 ps in clock
 insertion, skew and arrival (implementation report, Targets), and its scan chains are
 given below.
 
@@ -339,10 +339,12 @@ Each copy has eight scan chains of its own, ``scan_in[i]`` to ``scan_out[i]``, a
 flop of the block is in one of them. Chain 7 holds the flops of the ring clock, and
 chains 0 to 6 split the others into vertical stripes. The flow stitches the chains on the
 placed database, so the order of flops in a chain changes from run to run and is read from
-the routed netlist. The chip connects the chains of the eight copies as its test plan
-requires.
+the routed netlist. The floorplan check on the placed database and the scan shift check
+on the final netlist count each chain's flops, and fail if a flop is on no chain or a
+ring-clock flop is on another chain than 7. The chip connects the chains of the eight
+copies as its test plan requires.
 
-.. list-table:: Scan chains of release 1.2, release run of commit b721525
+.. list-table:: Scan chains of release 1.2, release run of commit c09fbb8
    :header-rows: 1
 
    * - chain
@@ -492,7 +494,7 @@ What stays the same:
 * The LEF: the same die, the same pins in the same places on the same layers (sign-off
   holds the part's pins, pin order and outline to release 1.2's database), the same M7
   supply straps and the same obstruction of M1 to M7. In the release run of commit
-  2d891f8 the part's LEF came out byte for byte the same as release 1.1's and release
+  c09fbb8 the part's LEF came out byte for byte the same as release 1.1's and release
   1.2's.
 * The function at every port, cycle for cycle, with the latency of 14 sample periods,
   the register map and the register ring (interface document), and the bring-up, reset
@@ -513,7 +515,7 @@ What differs for the chip:
   checked as above, and hold the part's own arcs.
 * Power, IR drop, clock insertion and the hold margins, given below from the release run.
 
-.. list-table:: Figures of the 1.2 GHz part that differ, release run of commit 2d891f8
+.. list-table:: Figures of the 1.2 GHz part that differ, release run of commit c09fbb8
    :header-rows: 1
 
    * - figure

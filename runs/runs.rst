@@ -267,6 +267,29 @@ the tool's own lines are in this folder.
      - 50,825 (grade); 48,391 (1.2); 48,368 (1.1)
      - SIGNOFF PASS for 1.1 and 1.2, OPEN for the grade (the listed idle test only);
        every own check and views check passed on all three; exit status 0
+   * - chain checks on bad copies (``scan_chain_checks.rst``)
+     - c09fbb8
+     - the floorplan check on four altered copies of release 1.1's placed database, the
+       scan shift check on those copies and on an altered copy of the final netlist
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not counted
+     - every copy failed, with the altered flops named
+   * - release run (``full_run_c09fbb8.rst``)
+     - c09fbb8
+     - ``make signoff`` from empty: releases 1.1 and 1.2 and the 1.2 GHz grade, all signed
+       off, own checks with the chain counts, the floorplan check of 1.1 and the grade,
+       views
+     - +9.1 / 0 (grade); +23.6 / 0 (1.2); +23.7 / 0 (1.1)
+     - +6.0 (grade); +6.0 (1.2); +5.5 (1.1)
+     - 0
+     - 0
+     - 50,825 (grade); 48,391 (1.2); 48,368 (1.1)
+     - SIGNOFF PASS for 1.1 and 1.2, OPEN for the grade (the listed idle test only);
+       every own check, floorplan check and views check passed; every scan flop on one
+       chain, chain 7 exactly the ring flops, in all three; exit status 0
 
 The eight-bin placement that came before the first pass, with ABC's speed script, missed
 ``clk_core`` by 62 ps at placement; its logs did not survive, so it has no record of its

@@ -28,16 +28,18 @@ function and ring:
   tree within its skew and slew targets.
 
 The release run, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-2d891f8 with an empty build folder, built releases 1.1 and 1.2 and the grade and signed
-off all three in 1 hour 59 minutes, with exit status 0. The machine's `signoff` command
+c09fbb8 with an empty build folder, built releases 1.1 and 1.2 and the grade and signed
+off all three in 2 hours 34 minutes, with exit status 0. The machine's `signoff` command
 gave SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29), and SIGNOFF
 OPEN for the grade: 25 checks passed, and bench, coverage, mutants and gate simulation
 are open, each only for the locked bench's `idle` test, which is listed (below). Every
 own check passed on all three parts (clock tree at every corner and mode, idle power,
-SLVT share, scan shift, the four-state reset simulation), and their views were built and
-read back within 0.14 ps. Release 1.2 is signed off at the targets below. The grade meets
-every target below; it is not signed off by the `signoff` command, whose verdict stays
-OPEN while the locked idle test fails at its clock.
+SLVT share, scan shift with every scan flop counted on its chain, the four-state reset
+simulation), the floorplan check with its chain items passed on the placed databases of
+release 1.1 and the grade, and the views were built and read back within 0.14 ps.
+Release 1.2 is signed off at the targets below. The grade meets every target below; it is
+not signed off by the `signoff` command, whose verdict stays OPEN while the locked idle
+test fails at its clock.
 
 Release 1.2 (left) and the 1.2 GHz grade (right), routed:
 
@@ -46,17 +48,17 @@ Release 1.2 (left) and the 1.2 GHz grade (right), routed:
 The pictures show M2 (blue), M3 (red), M4 (green) and the M7 supply straps (grey): the
 six SRAMs stand in the north row with their pins facing three logic channels, and the
 south band holds the datapath. They are drawn by `scripts/layout_picture.py` from the
-final GDS of each part: the grade's from this release run, release 1.2's from the run of
-b721525, whose routed database this run repeated byte for byte.
+final GDS of each part in this release run; the script draws the committed pictures
+byte for byte from it.
 
 ## Targets and results
 
 Every figure comes from the release run: `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 2d891f8 with an empty build folder, one invocation. Later commits add
-records and documents, and one rewrite without change of behaviour (ed391fd: a shared
-helper in `grade/clock_eco.tcl` and the flow's stamp call in `grade/grade.mk`); on that
-run's build the rewritten edit step wrote a database with the same MD5, and every clock
-step's stamp stayed current. The record is `runs/full_run_2d891f8.rst`, the ECO's is
+clone of commit c09fbb8 with an empty build folder, one invocation. Later commits add
+records and documents only. The figures are those of the run of 2d891f8 too: releases
+1.1 and 1.2 rebuilt the same databases byte for byte, and `runs/signoff.csv` came out
+line for line the same. The record is `runs/full_run_c09fbb8.rst`, the chain checks' is
+`runs/scan_chain_checks.rst`, the ECO's is
 `runs/eco_ring_reset.rst`, the grade's are `runs/grade_first_trial.rst`,
 `runs/grade_1200.rst` and `runs/grade_clock_eco.rst`, `runs/signoff.csv` holds the three
 sign-offs' figures, and `doc/implementation.rst` sets every target against them.
@@ -88,6 +90,7 @@ sign-offs' figures, and `doc/implementation.rst` sets every target against them.
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | 99.6%, 98.7% | met |
 | mutants | 85% all, 70% control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | met |
 | scan shift, every chain | no wrong bit | 2,920 bits through 8 chains, 0 wrong | 2,915 bits, 0 wrong | met |
+| full scan, 8 chains | every flop a scan flop on one chain, chain 7 the `ring_clk` flops | 6,112 flops on their chains, 324 on chain 7 (final netlist) | 6,109, 322 (placed database and final netlist) | met |
 | four-state reset simulation | no unknown control output | 0 of 1,112 samples | 0 of 1,112 | met |
 | views against the block's timing | 1 ps | 0.14 (SS), 0.12 (TT), 0.08 (FF) ps | same | met |
 | ring reset while close marks hold a read (bench `reset_ring_held`) | refused as busy, then done and performed | passes | fails: a write reported done and not performed | met in 1.2 |
@@ -123,8 +126,9 @@ target the standard part's.
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC (25,678 stock markers), LVS clean | met |
 | equivalence | proved | to the synthesized netlist and to the RTL | met |
 | scan shift, every chain | no wrong bit | 2,912 bits through 8 chains, 0 wrong | met |
+| full scan, 8 chains | every flop a scan flop on one chain, chain 7 the `ring_clk` flops | 6,112 flops on their chains, 324 on chain 7 (placed database and final netlist) | met |
 | four-state reset simulation | no unknown control output | 0 of 1,112 samples | met |
-| floorplan check | the floorplan targets | all passed (`make grade-floorplan-check` on the run's placed database) | met |
+| floorplan check | the floorplan targets | all passed, chain items included (`make grade-floorplan-check` in `make signoff`, on the run's placed database) | met |
 | views against the block's timing | 1 ps | 0.11 (SS), 0.09 (TT), 0.06 (FF) ps | met |
 
 ## Closed and open
@@ -144,7 +148,9 @@ Closed:
   constraints for `func` and `shift` with a clock-path slew limit; the flow from RTL to
   GDS with scan stitching, clock taps, SRAM clock branches, hold repair in both modes,
   routing and a post-route ECO step that routes only the changed nets; stage reruns by
-  content; the floorplan check and the model's check in CI.
+  content; the floorplan check, which also holds the placed database to the eight chains,
+  and the model's check in CI; a count of every chain's flops on each final netlist in
+  the scan shift check.
 - Release 1.2: the ring reset fix as a patch to a copy of the sources, synthesized with
   the released script, its changed registers' cones copied into 1.1's routed database
   (`eco/cones.py`, `eco/patch.tcl`), new flops on their clock trees and in the scan chains,
@@ -232,6 +238,10 @@ Known weaknesses:
   833.3 ps in the constraints (0.08%); its pins are fixed from release 1.1's pin step
   output, generated once and committed, so a change to release 1.1's pins would not
   reach it without `make grade-pins`.
+- The chain checks know flops, clock gates, buffers and inverters by the kit's cell name
+  prefixes, so a sequential cell of another family would go uncounted. Release 1.2 has
+  no placed database of its own, so its chains are counted on the final netlist alone
+  (`runs/scan_chain_checks.rst`).
 - The kit has no antenna rules and its cells no antenna figures, so the LEF carries none.
   The Liberty models time the sample ports against `clk_core`, so the chip must state
   the two-cycle sampling as a multicycle.
@@ -245,10 +255,10 @@ OpenSTA, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: the model's check of the bench cases, then lock, design, bench, coverage and mutants on the RTL, beside the flow through placement, `signoff run --early` on the placed database in both modes, the floorplan check, lock, design and bench on the ECO's patched sources, and lock and design of the grade |
-| `make signoff` | releases 1.1 and 1.2 and the 1.2 GHz grade from a clean checkout: release 1.1's flow and the grade's side by side to GDS (the grade's through its clock ECO), release 1.1's sign-off, own checks and views beside the ECO of release 1.2 to GDS, then the sign-offs, own checks and views of release 1.2 (with the slew check of its changed nets) and of the grade (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | releases 1.1 and 1.2 and the 1.2 GHz grade from a clean checkout: release 1.1's flow and the grade's side by side to GDS (the grade's through its clock ECO), release 1.1's sign-off, own checks, floorplan check and views beside the ECO of release 1.2 to GDS, then the sign-offs, own checks and views of release 1.2 (with the slew check of its changed nets) and of the grade with its floorplan check (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make grade-final` | the 1.2 GHz grade to GDS in `build/flow_1200` (7 threads on `GRADE_CPUS`, cores 0 to 6) |
 | `make grade-clock` | the grade's clock ECO on its routed database, to the final database and GDS in `build/flow_1200/results/asap7/kamet_ddc_1200/clock`, which its sign-off reads |
-| `make grade-signoff` | the grade's sign-off, own checks and views in `build/views_1200` (and release 1.2 first, which its `[frozen]` section reads) |
+| `make grade-signoff` | the grade's sign-off, own checks, floorplan check and views in `build/views_1200` (and release 1.2 first, which its `[frozen]` section reads) |
 | `make grade-function-idle` | the stand-in for the locked `idle` test at 833.3 ps: bench, coverage and mutants on a bench copy whose STATUS read is moved |
 | `make grade-paths` | worst setup paths of the grade by class at SS (`PATHS_STAGE=3_place` or `6_final`) |
 | `make grade-status`, `make grade-floorplan-check`, `make grade-design` | the grade's steps, its clock ECO's included, as current or stale; its floorplan check; its lock and design description (part of `make ci`) |
