@@ -321,7 +321,8 @@ the core side has been out of reset for 16 ``ring_clk`` periods. With less spaci
 be refused, and the host sends it again. Frame marks (``s_axis_tuser``) one or two samples
 apart hold a coefficient read back for as long as they go on (specification, Gain engine).
 The 16 periods then count from the last such mark, if it came after the read's status
-word.
+word. While ``div_sync`` is held high, a coefficient access waits for its slot and the
+node stays busy until the divided clocks run again.
 
 During ``ring_rst_n`` the node drops every frame (if ``ring_clk`` edges ``f`` and ``g``
 are the first to sample the pin low and high, ``ring_out_valid`` is low from edge

@@ -669,10 +669,10 @@ reset, waits for the request to be low before it takes a new one. The core reset
 the busy level.
 
 A transfer takes at most 11 ``ring_clk`` periods from its status word to the free transfer
-register. A write or read frame is accepted when its header arrives at least 16
-``ring_clk`` periods after the status word of the previous accepted transfer and the core
-side has been out of reset for 16 ``ring_clk`` periods. Two frames to one node with less
-spacing can be refused. For a coefficient read that close frame marks held back (Gain
+register, unless ``div_sync`` is held high during a coefficient access (Divider). A write
+or read frame is accepted when its header arrives at least 16 ``ring_clk`` periods after
+the status word of the previous accepted transfer and the core side has been out of reset
+for 16 ``ring_clk`` periods. Two frames to one node with less spacing can be refused. For a coefficient read that close frame marks held back (Gain
 engine, Marks closer than a round), both figures count from the last close mark if it
 came after the read's status word.
 
