@@ -65,7 +65,8 @@ and mutants on the RTL, beside the flow through placement, ``signoff run --early
 placed database in both modes, the floorplan check with its chain items, lock, design
 and bench on the ECO's patched sources, and lock and design of the grade. It passed with
 an empty ``HOME`` on commit c09fbb8 in 17 minutes at nice 10 beside the release run of
-the same commit. Later commits add documents and records only.
+the same commit, and on commit f1563da, which adds this report's figures and the run's
+records, in 15 minutes on an idle machine. Later commits add documents only.
 
 .. list-table:: Tools
    :header-rows: 1
