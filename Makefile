@@ -51,12 +51,12 @@ ci:
 
 # Releases 1.1 and 1.2 and the 1.2 GHz grade from a clean checkout. Release 1.1's flow
 # (FLOW_CPUS) and the grade's (GRADE_CPUS) run side by side to GDS. Release 1.1's
-# sign-off, own checks, floorplan check and views then run beside the ECO of release 1.2 to GDS, whose
-# sign-off, checks and views (the hand-off of release 1.2) follow; the grade's sign-off,
-# checks and views start once release 1.2's database stands, which its [frozen] section
-# reads. SIGNOFF_FLAGS=--record writes the three runs' figures to runs/signoff.csv.
-# Everything after a sign-off runs whatever the verdict, and the target fails if any part
-# failed.
+# sign-off, own checks, floorplan check and views then run beside the ECO of release 1.2
+# to GDS, whose sign-off, checks and views (the hand-off of release 1.2) follow; the
+# grade's sign-off, checks and views start once release 1.2's database stands, which its
+# [frozen] section reads. SIGNOFF_FLAGS=--record writes the three runs' figures to
+# runs/signoff.csv. Everything after a sign-off runs whatever the verdict, and the target
+# fails if any part failed.
 SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \

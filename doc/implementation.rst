@@ -39,15 +39,15 @@ released ECO script routes the changed nets and repairs hold and setup, and the 
 finish writes the GDS), then ``signoff run signoff/kamet_ddc_1200.toml --record``, the
 own checks, the floorplan check on its placed database and its views with their check,
 once release 1.2's database stands (its ``[frozen]`` section reads it). It started at
-16:24 and ended with exit status 0 at 18:58: SIGNOFF PASS for release 1.1 (28 checks passed) and release 1.2 (29), SIGNOFF
-OPEN for the grade (25 passed; bench, coverage, mutants and gate simulation open, each
+16:24 and ended with exit status 0 at 18:58: SIGNOFF PASS for release 1.1 (28 checks
+passed) and release 1.2 (29), SIGNOFF OPEN for the grade (25 passed; bench, coverage, mutants and gate simulation open, each
 only for the locked ``idle`` test, which ``signoff/pending`` lists). Every own check
 and every views check passed on all three parts, and the floorplan check on both placed
 databases. Releases 1.1 and 1.2 rebuilt the databases of the run of 2d891f8 byte for
 byte, and every figure below is that run's as well. The run record "Release run of
 c09fbb8" has the steps and their times, "Scan chains: membership checks" the chain
-counts and the checks' failures on altered copies, "ECO of release 1.2" the ECO's changes,
-"1.2 GHz grade: closure" the grade's stages and paths, and "1.2 GHz grade: clock ECO"
+counts and the checks' failures on altered copies, "ECO of release 1.2" the ECO's
+changes, "1.2 GHz grade: closure" the grade's stages and paths, and "1.2 GHz grade: clock ECO"
 the clock stage's edits and figures before and after.
 
 The ECO step of the flow works on the routed block. It repairs hold at FF in both modes

@@ -12,9 +12,9 @@ after a ring reset (Register ring, below) and leaves pins, supplies and the plac
 every released cell as they were. Measured figures come from the release run of commit
 7a3bd4b (run record "Release run of 7a3bd4b"), which signed off release 1.1, and stand in
 the tables whose headings name that run. Release 1.2 was signed off in the release run
-of commit b721525, and again with the same database in that of commit c09fbb8. Its figures differ from those of 1.1 by about 1 ps in clock
-insertion, skew and arrival (implementation report, Targets), and its scan chains are
-given below.
+of commit b721525, and again with the same database in that of commit c09fbb8. Its
+figures differ from those of 1.1 by about 1 ps in clock insertion, skew and arrival
+(implementation report, Targets), and its scan chains are given below.
 
 Clocks
 ------
